@@ -17,7 +17,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export BUILD_DIR := $(BUILD)
 export KIT_DIR := $(KIT)
-export THREADS LANES PERIOD_PS VT_LIST
+export THREADS ROUTE_THREADS LANES PERIOD_PS VT_LIST
 export VT_TAGS := $(patsubst %VT,%,$(VT_LIST))
 export DESIGN_JSON := design.json
 export SDC_FILE := constraints/tess_out_func.sdc
@@ -35,7 +35,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(REPORTS)/4_place_cells.txt $(REPORTS)/4_place.png
 cts: $(BUILD)/5_cts.odb
-route: $(BUILD)/6_route.odb
+route: $(BUILD)/6_4_route_repair.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds $(REPORTS)/final.png
 
 # Kit views, unpacked under build/ at run time
@@ -77,7 +77,14 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 $(STAMPS)/detail_route: $(STAMPS)/route FORCE
 	@$(STAMP) $@ $< flow/detail_route.tcl flow/setup.tcl $(SDC_FILE)
 
-$(STAMPS)/finish: $(STAMPS)/detail_route FORCE
+$(STAMPS)/route_extract: $(STAMPS)/detail_route FORCE
+	@$(STAMP) $@ $< flow/route_extract.tcl flow/setup.tcl $(SDC_FILE)
+
+$(STAMPS)/route_repair: $(STAMPS)/route_extract FORCE
+	@$(STAMP) $@ $< flow/route_repair.tcl flow/reroute.tcl flow/setup.tcl $(SDC_FILE) \
+	  --setting ROUTE_THREADS=$(ROUTE_THREADS)
+
+$(STAMPS)/finish: $(STAMPS)/route_repair FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/setup.tcl $(SDC_FILE)
 
 # Synthesis
@@ -103,7 +110,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place $(BUILD)/3_pdn.odb
 $(REPORTS)/4_place_cells.txt: $(BUILD)/4_place.odb
 	python3 scripts/cell_count.py $(BUILD)/4_place.v --max-slvt-pct $(SLVT_MAX_PCT) | tee $@
 
-$(REPORTS)/4_place.png: $(BUILD)/4_place.odb
+$(REPORTS)/4_place.png: $(BUILD)/4_place.odb scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd design=$(BUILD)/4_place.def -rd image=$@ \
 	  > $(LOGS)/4_place_picture.log 2>&1
 
@@ -117,8 +124,16 @@ $(BUILD)/6_1_global_route.odb: $(STAMPS)/route $(BUILD)/5_cts.odb
 $(BUILD)/6_route.odb: $(STAMPS)/detail_route $(BUILD)/6_1_global_route.odb
 	$(call TIMED,detail_route) $(OPENROAD) flow/detail_route.tcl > $(LOGS)/6_2_detail_route.log 2>&1
 
+$(BUILD)/6_3_route_named.odb: $(STAMPS)/route_extract $(BUILD)/6_route.odb
+	$(call TIMED,route_extract) $(OPENROAD) flow/route_extract.tcl > $(LOGS)/6_3_route_extract.log 2>&1
+
+$(BUILD)/6_3_route.spef: $(BUILD)/6_3_route_named.odb ;
+
+$(BUILD)/6_4_route_repair.odb: $(STAMPS)/route_repair $(BUILD)/6_3_route_named.odb
+	$(call TIMED,route_repair) $(OPENROAD) flow/route_repair.tcl > $(LOGS)/6_4_route_repair.log 2>&1
+
 # Final database, DEF, netlist and parasitics
-$(BUILD)/final.odb: $(STAMPS)/finish $(BUILD)/6_route.odb
+$(BUILD)/final.odb: $(STAMPS)/finish $(BUILD)/6_4_route_repair.odb
 	$(call TIMED,finish) $(OPENROAD) flow/finish.tcl > $(LOGS)/7_finish.log 2>&1
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
@@ -142,7 +157,7 @@ endef
 $(BUILD)/final.gds: $(BUILD)/final.def
 	$(call TIMED,gds) $(call GDS_FROM_DEF,$<,$@) > $(LOGS)/7_gds.log 2>&1
 
-$(REPORTS)/final.png: $(BUILD)/final.def
+$(REPORTS)/final.png: $(BUILD)/final.def scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd design=$< -rd image=$@ > $(LOGS)/7_picture.log 2>&1
 
 # Hand-off views: abstract, one timing model a corner, parasitics, netlist, constraints, layout
@@ -181,9 +196,11 @@ clock-arrivals: $(BUILD)/final.odb
 
 # Every stage to GDS, the sign-off run and the project's own checks on the final netlist.
 # Each step runs even when one before it fails, and the target fails if any did.
+# RECORD=1 writes the run's figures to runs/signoff.csv instead of comparing with it.
 signoff: finish views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(if $(RECORD),--record) --out build/signoff/$(DESIGN) \
+	  || status=1; \
 	$(MAKE) scan-sim xcheck NETLIST=$(BUILD)/final.v || status=1; \
 	python3 scripts/cell_count.py $(BUILD)/final.v --max-slvt-pct $(SLVT_MAX_PCT) \
 	  | tee $(REPORTS)/final_cells.txt || status=1; \

@@ -15,18 +15,18 @@ eco: $(ECO)/$(ECO_LAST)/final.gds
 	ln -sfn $(ECO_LAST) $(ECO)/last
 
 $(STAMPS)/eco: FORCE
-	@$(STAMP) $@ eco/round.tcl eco/tess_out_func_eco.sdc flow/setup.tcl $(SDC_FILE)
+	@$(STAMP) $@ eco/round.tcl eco/tess_out_func_eco.sdc flow/reroute.tcl flow/setup.tcl $(SDC_FILE) \
+	  --setting ROUTE_THREADS=$(ROUTE_THREADS)
 
-# Round 1 starts from the base and round N from round N-1, reading sign-off's parasitics of
-# its start database where a sign-off run has extracted them.
+# Round 1 starts from the base and round N from round N-1, with the parasitics that were
+# extracted beside its start database.
 ECO_START = $(if $(filter 1,$(1)),$(BUILD)/final.odb,$(ECO)/round$(shell expr $(1) - 1)/final.odb)
-ECO_SPEF = $(if $(filter 1,$(1)),build/signoff/$(DESIGN),build/signoff/eco_round$(shell expr $(1) - 1))/parasitics
 
 # One round: its database, its GDS, and its own check of equivalence, freeze and slack
 define ECO_ROUND
 $(ECO)/round$(1)/final.odb: $(call ECO_START,$(1)) $(STAMPS)/eco
 	@mkdir -p $$(@D)
-	ECO_ROUND=round$(1) ECO_START=$(call ECO_START,$(1)) ECO_OUT=$$(@D) ECO_SPEF=$(call ECO_SPEF,$(1)) \
+	ECO_ROUND=round$(1) ECO_START=$(call ECO_START,$(1)) ECO_OUT=$$(@D) \
 	  THREADS=8 PERIOD_PS=962 $$(call ECO_TIMED,round$(1)) $(ECO_OPENROAD) eco/round.tcl \
 	  > $$(@D)/round.log 2>&1 \
 	  || (tail -20 $$(@D)/round.log; exit 1)
@@ -45,4 +45,4 @@ $(foreach n,$(shell seq $(ECO_ROUNDS)),$(eval $(call ECO_ROUND,$(n))))
 
 # Every round's own check, then the whole run on the last round
 eco-signoff: eco $(foreach name,$(ECO_NAMES),build/signoff/eco_$(name)/report.json)
-	signoff run signoff/tess_out_eco.toml -j $(THREADS) --out build/signoff/$(DESIGN)-eco
+	signoff run signoff/tess_out_eco.toml -j $(THREADS) $(if $(RECORD),--record) --out build/signoff/$(DESIGN)-eco

@@ -1,5 +1,6 @@
 # Timing ECO round at 962 ps on the routed database
 source flow/setup.tcl
+source flow/reroute.tcl
 set ::clock_tree_built 1
 set round $::env(ECO_ROUND)
 set start $::env(ECO_START)
@@ -123,24 +124,18 @@ proc step_done {name} {
 }
 
 # Parasitics
-# Sign-off's extraction of the start database serves when it is newer than the database,
-# and otherwise the one that was written beside it. Extraction itself must stay out of
-# this session until the database is written, because it drops the router's patches.
-proc read_parasitics {signoff_dir start} {
-  set candidates [list $signoff_dir/SS.spef $signoff_dir/FF.spef]
-  if {!([file exists $signoff_dir/SS.spef] && [file mtime $signoff_dir/SS.spef] > [file mtime $start])} {
-    set beside [file rootname $start].spef
-    set candidates [list $beside $beside]
+# The start database's own extraction, written beside it by the stage that wrote it, so
+# that a round gives the same result whether or not a sign-off run came first. Extraction
+# itself must stay out of this session until the database is written, because it drops
+# the router's patches.
+proc read_parasitics {start} {
+  set spef [file rootname $start].spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $start]} {
+    error "no extraction of $start beside it ($spef)"
   }
-  lassign $candidates slow fast
-  if {[file exists $slow] && [file mtime $slow] >= [file mtime $start]} {
-    puts "parasitics from $slow and $fast"
-    read_spef -corner slow $slow
-    read_spef -corner fast $fast
-  } else {
-    puts "no extraction of $start: parasitics estimated from its global routes"
-    estimate_parasitics -global_routing
-  }
+  puts "parasitics from $spef"
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }
 
 # Start database
@@ -165,7 +160,7 @@ if {$base_property eq "NULL"} {
   set base_cells [$base_property getValue]
 }
 
-read_parasitics $::env(ECO_SPEF) $start
+read_parasitics $start
 
 # Constraints
 # The ECO's own SDC is read after the committed one, and the test controls stay live as
@@ -202,8 +197,14 @@ puts "held: [llength $clock_cells] cells that drive clock nets"
 remove_fillers
 global_route -start_incremental
 
-# Setup repair by sizing and threshold swaps
-repair_timing -setup -setup_margin 10 -sequence vt_swap,sizeup -skip_pin_swap -repair_tns 100
+# Setup repair by threshold swaps, then by sizing
+# A threshold swap keeps the cell's footprint and pins, so its wires stay as routed; a
+# round made only of swaps needs no routing at all.
+repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -repair_tns 100
+step_done vt_swap
+if {[sta::worst_slack -corner slow -max] < 0} {
+  repair_timing -setup -setup_margin 10 -sequence vt_swap,sizeup -skip_pin_swap -repair_tns 100
+}
 step_done sizing
 
 # Setup repair with buffers where sizing fell short
@@ -222,9 +223,14 @@ step_done buffering
 lassign [changes $before_places [cell_places $block]] added resized moved removed
 set spent [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 set hold_buffers [expr {int($added_resized_limit / 100.0 * $base_cells) - $spent - 50}]
+# The base was repaired to 4 ps of hold on its own extraction, so a round adds hold
+# buffers only where a swap has made hold fail, and then keeps 2 ps: every buffer costs
+# a detailed route of the block, about an hour on 12 threads.
 set instances [llength [$block getInsts]]
-if {$hold_buffers > 0} {
-  repair_timing -hold -hold_margin 5 -setup_margin 0 \
+set hold_worst [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+puts [format "hold before hold repair: %.1f ps" $hold_worst]
+if {$hold_buffers > 0 && $hold_worst < 0} {
+  repair_timing -hold -hold_margin 2 -setup_margin 0 \
     -max_buffer_percent [expr {100.0 * $hold_buffers / $instances}]
 }
 step_done hold
@@ -247,7 +253,9 @@ dict for {name place} $before_places {
   if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[[$inst getMaster] getName] eq [lindex $place 0]} {
+  # Threshold swaps keep their footprint, so they are held in place too.
+  set now [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_S?L$} $now ""] eq [regsub {_ASAP7_75t_S?L$} [lindex $place 0] ""]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -275,6 +283,22 @@ foreach name $resized {
   }
 }
 
+# Every change of the round by name, for its record
+set listing [open $out/changes.txt w]
+foreach name $added {
+  puts $listing "added $name [lindex [dict get $after_places $name] 0]"
+}
+foreach name $resized {
+  puts $listing "resized $name [lindex [dict get $before_places $name] 0] [lindex [dict get $after_places $name] 0]"
+}
+foreach name $moved {
+  puts $listing "moved $name"
+}
+foreach name $removed {
+  puts $listing "removed $name"
+}
+close $listing
+
 # Macros and the clock tree must come through untouched.
 foreach name [concat $resized $moved] {
   set inst [$block findInst $name]
@@ -286,7 +310,14 @@ foreach name [concat $resized $moved] {
 # Wires of every net whose pins changed or moved are destroyed, so that the router
 # connects them again from new guides.
 set touched {}
-foreach name [concat $added $resized $moved] {
+# Threshold swaps keep their pins and wires, so only added, moved and resized cells count.
+set reshaped {}
+foreach name $resized {
+  if {$name ni $vt_swaps} {
+    lappend reshaped $name
+  }
+}
+foreach name [concat $added $reshaped $moved] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -299,12 +330,12 @@ dict for {name pins} [net_pins $block] {
     dict set touched $name 1
   }
 }
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+set neighbours [reroute::neighbour_nets $block [concat $added $reshaped $moved]]
+foreach name $neighbours {
+  dict set touched $name 1
 }
+puts "neighbours' nets routed again: [llength $neighbours]"
+reroute::destroy_wires $block [dict keys $touched]
 
 # Routing of the changed nets
 # The global router also drops the wires of every net that repair or legalisation
@@ -318,9 +349,16 @@ foreach net [$block getNets] {
 }
 puts "nets to route again: $rerouted"
 step_done global_route
-detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
-set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read [open $out/drc.rpt]]]]
-check_antennas -report_file $out/antenna.rpt
+if {$rerouted} {
+  set_thread_count $::env(ROUTE_THREADS)
+  set attempts [reroute::detailed_route $block $out/round.log $out/drc.rpt]
+  puts "detailed route attempts: $attempts"
+  set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read [open $out/drc.rpt]]]]
+  check_antennas -report_file $out/antenna.rpt
+} else {
+  puts "no net lost its wires, so the detailed router is not run"
+  set drc_count "not counted (no net routed again)"
+}
 step_done detailed_route
 
 foreach inst $clock_cells {

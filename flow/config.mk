@@ -2,6 +2,8 @@
 
 # Every stage
 THREADS ?= 8
+# The detailed router of the repair stage runs alone on the machine, on more threads.
+ROUTE_THREADS ?= 12
 
 # Synthesis
 # LANES overrides the top's lane count (3 or 4); left empty, the RTL default holds.

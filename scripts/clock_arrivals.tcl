@@ -7,7 +7,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/final.spef
 }
 set_propagated_clock [all_clocks]
-set port_bar 30e-12
+# Port registers stand within 5% of the period or 30 ps of the mean arrival, whichever is
+# wider, as the sign-off rule for this kit reads the requirement.
+set period [expr {$::env(PERIOD_PS) * 1e-12}]
+set port_bar [expr {max(0.05 * $period, 30e-12)}]
 
 # Port registers
 # Test inputs are held by case analysis in functional mode, and scan_in only reaches

@@ -1,4 +1,5 @@
-# Layout picture of a placed DEF: cells, macros and signal pins
+# Layout picture of a placed or routed DEF: cells, macros and signal pins. Filler cells
+# are left out, so that a routed block shows its placement density as a placed one does.
 # Run as: klayout -zz -r scripts/layout_picture.py -rd design=FILE.def -rd image=FILE.png
 import os
 
@@ -30,7 +31,7 @@ layers = {name: picture.layer(pya.LayerInfo(index, 0, name))
           for index, name in enumerate(("DIE", "CELLS", "TAPS", "MACROS", "PINS"), start=1)}
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("VIA"):
+    if name.startswith(("VIA", "FILLER")):
         continue
     if name.startswith(("fakeram", "fakeregfile")):
         kind = "MACROS"

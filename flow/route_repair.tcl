@@ -1,0 +1,253 @@
+# Repair on the extracted parasitics of the routed block: late port-register clocks, slew
+# and hold, then routing of what the repair changed
+source flow/setup.tcl
+source flow/reroute.tcl
+set ::clock_tree_built 1
+read_design $build/6_3_route_named.odb
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports test_mode]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set block [ord::get_db_block]
+set reports $build/reports
+set clock_start [clock seconds]
+
+proc step_done {name} {
+  puts [format "step %s at %d s" $name [expr {[clock seconds] - $::clock_start}]]
+}
+
+# Parasitics of the routed wires, extracted in a session of their own (flow/route_extract.tcl)
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_3_route.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+proc masters {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $found
+}
+
+proc net_pins {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [$iterm getName]
+    }
+    dict set found [$net getName] [lsort $names]
+  }
+  return $found
+}
+
+set before [masters $block]
+set before_pins [net_pins $block]
+
+# Late port registers
+# Registers on port paths must arrive within 5% of the period of the registers' mean clock
+# arrival at every corner. A register behind a clock gate and two buffer levels of its
+# gated tree can arrive over 50 ps after the mean at the slow corner (flow run 6: 52.7 ps,
+# u_port0.u_prefetch.bank_a[179]_reg). Each such register's clock path, from its leaf
+# buffer up to three cells, moves to the SLVT twin of each cell: the same footprint and
+# pins, so the wires stay as routed, and the whole gated subtree arrives earlier.
+set period [expr {$::env(PERIOD_PS) * 1e-12}]
+set late_bar [expr {0.04 * $period}]
+set inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[get_full_name $port] ni {clk scan_en test_mode} && ![string match scan_in* [get_full_name $port]]} {
+    lappend inputs $port
+  }
+}
+set port_registers {}
+foreach inst [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells -trace_arcs enabled] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled]] {
+  dict set port_registers [get_full_name $inst] 1
+}
+
+proc slvt_twin {master_name} {
+  if {![string match *_ASAP7_75t_L $master_name]} {
+    return ""
+  }
+  set twin [regsub {_L$} $master_name _SL]
+  return [expr {[[ord::get_db] findMaster $twin] ne "NULL" ? $twin : ""}]
+}
+
+set swapped {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set times {}
+  set port_times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set time [dict get $corners slow]
+      lappend times $time
+      set inst [sta::get_full_name [$pin instance]]
+      if {[dict exists $port_registers $inst]} {
+        lappend port_times [list [sta::sta_to_db_pin $pin] $time]
+      }
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set late {}
+  foreach entry $port_times {
+    lassign $entry iterm time
+    if {$time - $mean > $late_bar} {
+      lappend late $iterm
+    }
+  }
+  puts [format "clock pass %d: mean %.1f ps, %d port registers more than %.0f ps late" \
+    $pass [expr {$mean * 1e12}] [llength $late] [expr {$late_bar * 1e12}]]
+  if {![llength $late]} {
+    break
+  }
+  foreach iterm $late {
+    puts "late port register clock pin: [$iterm getName]"
+    for {set level 0} {$level < 3} {incr level} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      set twin [slvt_twin [[$cell getMaster] getName]]
+      if {$twin ne ""} {
+        $cell swapMaster [[ord::get_db] findMaster $twin]
+        lappend swapped [$cell getName]
+      }
+      set iterm ""
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          set iterm $input
+        }
+      }
+      if {$iterm eq ""} {
+        break
+      }
+    }
+  }
+}
+puts "clock cells moved to SLVT: [llength [lsort -unique $swapped]]"
+step_done clock
+
+# Slew, capacitance and hold
+# Routed wires are longer than the global router's estimate, so a few wide nets break the
+# kit's 320 ps slew limit (flow run 6: 39 pins, a fanout-64 net behind a BUFx5). Margins
+# of 10% leave room for the second extraction. Hold repair keeps 4 ps, since rerouted
+# nets move hold by a few picoseconds and sign-off read the worst hold path 1.1 ps worse
+# than this session did (flow run 6); a margin of 8 ps took over 1,400 buffers. Repair
+# leaves the clock tree alone.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setDoNotTouch 1
+      break
+    }
+  }
+}
+set_dont_use {ICG*}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+step_done repair_design
+repair_timing -hold -hold_margin 4 -setup_margin 2 -max_buffer_percent 3
+step_done repair_hold
+
+# Legalisation
+# Unchanged cells are locked, so that only new and resized cells move. New cells keep a
+# site free on each side: a hold buffer that abutted a flop left the flop's pins with no
+# access point, and the router stopped on them with DRT-1231 (flow run 7, twice).
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells [get_cells [$inst getName]]
+  }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left 1 -right 1
+}
+set locked {}
+dict for {name place} $before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[[$inst getMaster] getName] eq [lindex $place 0] || $name in $swapped} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step_done placement
+
+# Counts
+set added 0
+set resized 0
+set moved 0
+set touched {}
+set after [masters $block]
+dict for {name now} $after {
+  if {![dict exists $before $name]} {
+    incr added
+    dict set touched $name 1
+    continue
+  }
+  set was [dict get $before $name]
+  if {[lindex $was 0] ne [lindex $now 0]} {
+    incr resized
+    if {$name ni $swapped} {
+      dict set touched $name 1
+    }
+  }
+  if {[lrange $was 1 2] ne [lrange $now 1 2]} {
+    incr moved
+    dict set touched $name 1
+  }
+}
+puts "repair: $added added, $resized resized (of them [llength [lsort -unique $swapped]] clock cells to SLVT), $moved moved"
+
+# Wires of every net whose pins changed or moved are destroyed, so that the router
+# connects them again from new guides. The SLVT twins keep their pins, so their nets stay.
+set nets {}
+foreach name [dict keys $touched] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] 1
+    }
+  }
+}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
+    dict set nets $name 1
+  }
+}
+set neighbours [reroute::neighbour_nets $block [dict keys $touched]]
+foreach name $neighbours {
+  dict set nets $name 1
+}
+puts "nets to route again: [dict size $nets], of them neighbours' nets [llength $neighbours]"
+reroute::destroy_wires $block [dict keys $nets]
+
+# Routing of the changed nets
+global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rpt
+step_done global_route
+# The router runs on more threads than the other stages, fixed as well, since it takes
+# most of the stage's time and nothing else runs beside it.
+set_thread_count $::env(ROUTE_THREADS)
+set attempts [reroute::detailed_route $block $build/logs/6_4_route_repair.log $reports/6_4_route_drc.rpt]
+step_done "detailed_route (attempt $attempts)"
+check_antennas -report_file $reports/6_4_route_antenna.rpt
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+write_db $build/6_4_route_repair.odb
+step_done write
