@@ -35,7 +35,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(REPORTS)/4_place_cells.txt $(REPORTS)/4_place.png
 cts: $(BUILD)/5_cts.odb
-route: $(BUILD)/6_4_route_repair.odb
+route: $(BUILD)/6_5_route_swap.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds $(REPORTS)/final.png
 
 # Kit views, unpacked under build/ at run time
@@ -84,7 +84,10 @@ $(STAMPS)/route_repair: $(STAMPS)/route_extract FORCE
 	@$(STAMP) $@ $< flow/route_repair.tcl flow/reroute.tcl flow/setup.tcl $(SDC_FILE) \
 	  --setting ROUTE_THREADS=$(ROUTE_THREADS)
 
-$(STAMPS)/finish: $(STAMPS)/route_repair FORCE
+$(STAMPS)/route_swap: $(STAMPS)/route_repair FORCE
+	@$(STAMP) $@ $< flow/route_swap.tcl flow/route_swap_apply.tcl flow/extract.tcl flow/setup.tcl $(SDC_FILE)
+
+$(STAMPS)/finish: $(STAMPS)/route_swap FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/setup.tcl $(SDC_FILE)
 
 # Synthesis
@@ -132,8 +135,15 @@ $(BUILD)/6_3_route.spef: $(BUILD)/6_3_route_named.odb ;
 $(BUILD)/6_4_route_repair.odb: $(STAMPS)/route_repair $(BUILD)/6_3_route_named.odb
 	$(call TIMED,route_repair) $(OPENROAD) flow/route_repair.tcl > $(LOGS)/6_4_route_repair.log 2>&1
 
+$(BUILD)/6_4_route_repair.spef: $(BUILD)/6_4_route_repair.odb
+	EXTRACT_DB=$< $(OPENROAD) flow/extract.tcl > $(LOGS)/6_5_extract.log 2>&1
+
+$(BUILD)/6_5_route_swap.odb: $(STAMPS)/route_swap $(BUILD)/6_4_route_repair.odb $(BUILD)/6_4_route_repair.spef
+	$(call TIMED,route_swap) $(OPENROAD) flow/route_swap.tcl > $(LOGS)/6_5_route_swap.log 2>&1
+	$(OPENROAD) flow/route_swap_apply.tcl > $(LOGS)/6_5_route_swap_apply.log 2>&1
+
 # Final database, DEF, netlist and parasitics
-$(BUILD)/final.odb: $(STAMPS)/finish $(BUILD)/6_4_route_repair.odb
+$(BUILD)/final.odb: $(STAMPS)/finish $(BUILD)/6_5_route_swap.odb
 	$(call TIMED,finish) $(OPENROAD) flow/finish.tcl > $(LOGS)/7_finish.log 2>&1
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;

@@ -82,7 +82,9 @@ First review
      - serious
      - Vertex macros face to face around an 8 um channel, index macro with its own
        channel.
-     - floorplan check and placement run in ``runs/``
+     - floorplan check (``make check-floorplan``); flow runs 6 and 7 in ``runs/``, which
+       routed the block with no overflow and no router marker, and sign-off ``macros``
+       and ``routing`` on the routed database
    * - DR-10
      - An index beat needs two reads of the 64-bit index macro.
      - minor

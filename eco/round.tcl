@@ -171,6 +171,14 @@ read_sdc eco/tess_out_func_eco.sdc
 set_propagated_clock [all_clocks]
 step_done read
 
+# Nets without wires at the start
+set unrouted_before 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted_before
+  }
+}
+
 # Timing before
 set before_timing [report_round_timing before $out]
 set before_slvt [slvt_percent $block]
@@ -307,10 +315,9 @@ foreach name [concat $resized $moved] {
   }
 }
 
-# Wires of every net whose pins changed or moved are destroyed, so that the router
-# connects them again from new guides.
-set touched {}
+# Nets whose pins changed or moved
 # Threshold swaps keep their pins and wires, so only added, moved and resized cells count.
+set touched {}
 set reshaped {}
 foreach name $resized {
   if {$name ni $vt_swaps} {
@@ -330,34 +337,41 @@ dict for {name pins} [net_pins $block] {
     dict set touched $name 1
   }
 }
-set neighbours [reroute::neighbour_nets $block [concat $added $reshaped $moved]]
-foreach name $neighbours {
-  dict set touched $name 1
-}
-puts "neighbours' nets routed again: [llength $neighbours]"
-reroute::destroy_wires $block [dict keys $touched]
+set rerouted [dict size $touched]
+puts "nets whose pins changed or moved: $rerouted"
 
-# Routing of the changed nets
-# The global router also drops the wires of every net that repair or legalisation
-# touched, so the nets left without wires are the ones that are routed again.
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr rerouted
-  }
-}
-puts "nets to route again: $rerouted"
-step_done global_route
+# Routing
+# The global router routes the changed nets and writes their guides. Where any net
+# changed, every signal net then loses its wires and is routed again from its guides, as
+# in the repair stage (flow/reroute.tcl says why); clock nets keep theirs. A round of
+# threshold swaps alone keeps every wire, and the router is not run.
 if {$rerouted} {
+  global_route -end_incremental -congestion_report_file $out/congestion.rpt
+  step_done global_route
+  set nets [reroute::all_signal_nets $block]
+  puts "signal nets to route again: [llength $nets], wires destroyed: [reroute::destroy_wires $block $nets]"
   set_thread_count $::env(ROUTE_THREADS)
   set attempts [reroute::detailed_route $block $out/round.log $out/drc.rpt]
   puts "detailed route attempts: $attempts"
   set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read [open $out/drc.rpt]]]]
   check_antennas -report_file $out/antenna.rpt
 } else {
-  puts "no net lost its wires, so the detailed router is not run"
+  # The global router's incremental mode stays open: closing it would drop the wires of
+  # the nets that the swaps marked.
+  puts "no net changed its pins, so neither router is run"
   set drc_count "not counted (no net routed again)"
+}
+# A round that ran no router leaves as many nets without wires as it found; the router
+# leaves none where pins meet directly.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "nets without wires: $unrouted_before at the start, $unrouted now"
+if {!$rerouted && $unrouted != $unrouted_before} {
+  error "round $round leaves $unrouted nets without wires, against $unrouted_before at its start"
 }
 step_done detailed_route
 

@@ -1,12 +1,16 @@
 # Routing again after a repair on a routed database, shared by the repair stage and the
 # ECO rounds.
 #
-# The detailed router keeps the wires of untouched nets. A new or moved cell can leave a
-# neighbour's pin with no access point to its old wire, and the router then stops with
-# DRT-1231 ten or more minutes in (flow run 7: the SE pin of a flop beside a hold buffer).
-# So the signal nets of each changed cell's neighbours are routed again as well, from the
-# guides that the database keeps, and a pin that still stops the router has its net's
-# wire destroyed before the router runs again.
+# The detailed router keeps the wires of nets that still have them, and routes the rest
+# from the guides that the database keeps for every net. When only the changed nets and
+# their neighbours' nets lost their wires, the kept wires left some of their pins with no
+# free access point, and the router stopped with DRT-1231 after tens of minutes (flow
+# run 7: the SE pin of a flop beside a hold buffer at 55% of the first pass, and the D
+# pin of u_port1.u_prefetch.bank_b[218]_reg in the second pass, twice, the second time
+# with a free site beside every new cell). So every signal net loses its wires and is
+# routed again from its guides. Clock nets keep theirs, so that the tree's arrivals stay
+# as built; a pin that still stops the router has its nets' wires destroyed before the
+# router runs again.
 
 namespace eval reroute {
   # How far from a changed cell a neighbour counts, in microns, across the cell's row and
@@ -71,6 +75,17 @@ proc reroute::neighbour_nets {block names} {
   return [dict keys $nets]
 }
 
+# Every net that is not a supply or a clock
+proc reroute::all_signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
 proc reroute::destroy_wires {block names} {
   set destroyed 0
   foreach name $names {
@@ -106,9 +121,13 @@ proc reroute::detailed_route {block log drc_report} {
     if {![string match *DRT-1231* $message] || ![llength $pins]} {
       error "detailed_route: $message"
     }
-    set pin [string map {\\ {}} [lindex $pins end]]
+    # The log shows the name as the database holds it, with escaped brackets.
+    set pin [lindex $pins end]
     set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "detailed_route: DRT-1231 names $pin, which is not in the block"
     }

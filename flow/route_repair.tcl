@@ -214,32 +214,14 @@ dict for {name now} $after {
 }
 puts "repair: $added added, $resized resized (of them [llength [lsort -unique $swapped]] clock cells to SLVT), $moved moved"
 
-# Wires of every net whose pins changed or moved are destroyed, so that the router
-# connects them again from new guides. The SLVT twins keep their pins, so their nets stay.
-set nets {}
-foreach name [dict keys $touched] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] 1
-    }
-  }
-}
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
-    dict set nets $name 1
-  }
-}
-set neighbours [reroute::neighbour_nets $block [dict keys $touched]]
-foreach name $neighbours {
-  dict set nets $name 1
-}
-puts "nets to route again: [dict size $nets], of them neighbours' nets [llength $neighbours]"
-reroute::destroy_wires $block [dict keys $nets]
-
-# Routing of the changed nets
+# Routing
+# The global router routes the nets that repair changed and writes their guides. Then
+# every signal net loses its wires and is routed again from its guides (flow/reroute.tcl
+# says why); the clock nets keep theirs.
 global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rpt
 step_done global_route
+set nets [reroute::all_signal_nets $block]
+puts "signal nets to route again: [llength $nets], wires destroyed: [reroute::destroy_wires $block $nets]"
 # The router runs on more threads than the other stages, fixed as well, since it takes
 # most of the stage's time and nothing else runs beside it.
 set_thread_count $::env(ROUTE_THREADS)
