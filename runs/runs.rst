@@ -20,6 +20,11 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 6    3      55,007  11,859  clock      +18.4     0         +0.3       --        --     16,110      First routing of the full block
 6    3      55,007  11,859  global     +4.8      0         +3.0       0         --     --          First routing of the full block
 6    3      55,007  11,859  detailed   --        --        --         0         0      --          First routing of the full block
+6    3      55,007  11,859  sign-off   +11.9     0         -6.7       --        0      16,030      Repair on the routed block (sign-off of run 6)
+7    3      55,007  11,859  detailed   --        --        --         0         0      --          Repair on the routed block
+7    3      55,007  11,859  sign-off   +17.0     0         +3.0       --        0      16,054      Repair on the routed block
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
-Hold before the clock tree is no figure of merit.
+Hold before the clock tree is no figure of merit. Sign-off rows give setup at SS and the
+worst hold at any corner, from sign-off's own extraction; their DRC column is sign-off's
+count of violations outside the 18 rules that stock blocks break too.

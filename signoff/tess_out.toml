@@ -34,3 +34,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the floorplan swaps every flop for a scan flop and placement stitches the sixteen chains by location"
+
+# The AXI4-Lite port answers every access with OKAY (Interface of tess_out, Registers), so
+# both response codes are constant zero.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite access completes with the OKAY response, as the interface specifies"
+
+# Registers are 32-bit words at word addresses, and address bits 1:0 are ignored
+# (Interface of tess_out, Registers); no register depends on the protection bits.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are word aligned and the block grants every protection level, so these bits select nothing"

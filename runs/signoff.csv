@@ -1,0 +1,18 @@
+name,figure,value
+tess_out,bench_first_beat_cycles,21
+tess_out,bench_lanes,3
+tess_out,bench_quad16_cycles,149
+tess_out,cell_area_um2,9834.5
+tess_out,core_area_um2,28226.9
+tess_out,die_area_um2,29262.6
+tess_out,excepted_endpoints,204
+tess_out,exceptions,6
+tess_out,hold_slack_ns,0.002976
+tess_out,multicycles,3
+tess_out,period_ns,1
+tess_out,power_mw,63.5597
+tess_out,quad16_cycles_x_lanes,447
+tess_out,setup_slack_ns,0.017031
+tess_out,synth_cells,55007
+tess_out,timed_endpoints,51656
+tess_out,wire_length_um,444412

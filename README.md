@@ -7,13 +7,17 @@ lanes, and cuts them into batches of up to 32 vertices that leave on four 128-bi
 streams, one per shader array. It is one flat block in ASAP7 with 18 SRAM macros, built
 for 1.00 GHz (launch part) and to be closed at 1.04 GHz by timing ECO (refresh part).
 
-![placed layout](runs/place.png)
+![routed layout, filler cells left out](runs/final.png)
+
+The picture is the routed database of flow run 7 (filler cells left out, macros in tan,
+scan and signal pins in red).
 
 ## Targets and results
 
 Figures come from the runs named in the last column. Flow runs are listed in
-[runs/runs.rst](runs/runs.rst), each with a record beside it, and all figures below are
-from commits up to this one.
+[runs/runs.rst](runs/runs.rst), each with a record beside it. Flow run 7 and its
+sign-off run were made from the flow scripts as committed here; the sign-off
+configuration gained its two `[[allow]]` entries after that run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -21,50 +25,80 @@ from commits up to this one.
 | latency, acceptance to first staging write | at most 18 cycles | first output beat 21 cycles after acceptance, against 24 (the 18-cycle budget plus the port's read-out) | bench `workload` (`first_beat_cycles`) |
 | cells (synthesis) | planned 48,000, ceiling 96,000 | 55,007 | sign-off `size`, flow run 3 |
 | starting utilization, outline | 52%, 2:1, long edge south | 52.0%, core 237.6 x 118.8 um | flow run 3, `make check-floorplan` |
-| scan chains | 16, full scan | 16 of 741 or 742 flip-flops, all shift | flow run 5, `make scan-sim` |
-| SLVT share of cells | at most 28% | 3.6% after placement | flow run 3, `scripts/cell_count.py` |
-| setup at SS, 1.00 GHz, placed, ideal clock | no negative slack | +7.3 ps | flow run 3 |
-| setup at SS and hold at FF after the clock tree (flow estimate) | no negative slack | +10.8 ps and +4.3 ps | flow run 5 |
-| global-route overflow | none | 0 | flow runs 3 and 5 |
-| setup at SS and hold at FF on global-route parasitics (flow estimate) | no negative slack | +4.8 ps and +3.0 ps | flow run 6 |
-| detailed-route markers | none | 0 after the seventh pass (database lost in fill) | flow run 6 |
-| setup and hold at SS and FF, routed, 1.00 GHz (sign-off) | no negative slack | not measured: no routed database | |
-| static IR drop per rail | at most 3% | not measured | |
-| setup at SS after ECO, 1.04 GHz | no negative slack | not run: needs the routed base | |
-| ECO changes per round | 3% added or resized, 5% moved | not run | |
+| scan chains | 16, full scan | 16 of 741 or 742 flip-flops, all shift | `make scan-sim` on the final netlist of flow run 7 |
+| SLVT share of cells | at most 28% | 3.7% (2,430 of 65,230) | `scripts/cell_count.py` on the final netlist of flow run 7 |
+| setup at SS, 1.00 GHz, with OCV (sign-off) | no negative slack | +17.0 ps | sign-off run on flow run 7 |
+| hold at SS, TT and FF (sign-off) | no negative slack | +12.6 ps at SS, +8.0 ps at TT, +3.0 ps at FF | sign-off run on flow run 7 |
+| port registers against the mean clock arrival | within 5% of the period (50 ps) | 30.4 ps at SS, 26.0 ps at FF, over all 11,859 registers | `make clock-arrivals` on flow run 7; sign-off `clocks` (30.4 ps) |
+| slew, capacitance, fanout | kit and SDC limits | no pin over | sign-off `electrical` on flow run 7 |
+| clock slew at register pins, TT | at most 60 ps (sign-off's rule for the kit) | 61.4 ps at 2 of 11,859 pins: open | sign-off `clocks` on flow run 7 |
+| global-route overflow, router markers | none | 0 and 0 (eight passes) | flow run 7 |
+| DRC, LVS, antennas | no violation beyond a stock block's | 0 beyond the 28,128 markers in the 18 rules that stock blocks break; LVS and antennas clean | sign-off `drc`, `lvs`, `antenna` on flow run 7 |
+| static IR drop per rail | at most 3% | 1.80% and 1.92% on the two rails (worst 13.4 mV); power 63.6 mW at the workload | sign-off `ir` on flow run 7 |
+| setup at SS after ECO, 1.04 GHz | no negative slack | not closed: round 1's 41 threshold swaps took setup from -21.0 to +12.8 ps (flow's extraction), then hold at SS fell to -2.0 ps on three scan paths | ECO round 1, stopped before its detailed route |
+| ECO changes per round | 3% added or resized, 5% moved | round 1 before routing: 3 added and 41 resized (0.07%), 0 moved | ECO round 1 |
 
 ## Status
 
-The block is not signed off. A whole `signoff run` on this revision gives SIGNOFF FAIL
-only because the routed database does not exist yet: lock, size, design, bench,
-coverage, gate simulation of the synthesised netlist, mutants and goals pass, and every
-check that needs the routed database stands in `signoff/pending` with its reason.
+The block is not signed off. The whole sign-off run on the database of flow run 7
+(`runs/signoff_run7.txt`) gives SIGNOFF FAIL. On the layout it fails only two checks:
+`clocks` (2 of 11,859 register clock pins at 61.4 ps of slew at TT, against 60 ps) and
+`rtl` (969 registers whose next-state functions differ from the RTL's, though `equiv`
+proves the final netlist equal to the synthesised one). `structure` failed in that run
+on the AXI port's constant response and unread address and protection bits, which this
+commit lists under `[[allow]]` with their reason; a run of `structure` alone then
+passes. Setup, hold at every corner and mode, slew, capacitance, port-register skew,
+parasitics, placement, routing, DRC, LVS, antennas, the power grid, IR drop, power,
+equivalence, crossings, gate-level simulation, bench, coverage and mutants pass. The
+other failures in that run are rows of `signoff/pending` under which nothing failed any
+more; this commit removes them. `signoff/pending` holds the open items.
 
 Closed:
-- the specification, the interface and the review table, with the second review's cases
+- the specification, the interface and the review table, with the second review's cases;
+  each serious finding names the run that covers it
 - the Python reference model, its own checks and the cases it writes
-- the RTL of every unit at three lanes
-- the self-checking testbench: 12 runs, all passing on the RTL and on the synthesised
-  netlist from three random starts and from all ones; coverage 99.9% of lines and 99.8%
-  of branches; mutants 27 of 30 and 18 of 20 in control logic
-- constraints of both modes, the flow through placement and the clock tree, 16 scan
-  chains stitched by location and shifted in simulation, the four-state reset check on
-  the RTL and the placed netlist, and the floorplan and scan target check in CI
+- the RTL of every unit at three lanes, frozen (below)
+- the self-checking testbench: 12 runs, all passing on the RTL and on the netlists;
+  coverage 99.9% of lines and 99.8% of branches; mutants 27 of 30 and 18 of 20 in
+  control logic
+- constraints of both modes, and the flow from synthesis to GDS: placement, 16 scan
+  chains stitched by location, a clock tree with balanced leaves, global and detailed
+  routing, repair on the routed block's own extraction, threshold swaps, fill, GDS
+  streamed by KLayout, and hand-off views
+- on the final netlist of flow run 7: the scan shift through all 16 chains (11,859
+  flip-flops), the four-state reset check (11 control outputs known after reset), the
+  SLVT share, the floorplan targets, and clock arrivals over all registers. The block
+  is one flat level, so no flat-timing script across a hierarchy is needed.
 
 Open:
-- the routed database: flow run 6 routed the block clean (0 router markers after its
-  seventh pass, 95 minutes on 8 threads, no antenna violation), then stopped in fill
-  (DPL-0050, no filler cells for the SLVT rows) before it wrote its database. The finish
-  stage now fills with LVT and SLVT fillers, and `make signoff` rebuilds the routed
-  database, the GDS and the hand-off views from the global route on
-- the whole sign-off run on the routed database, the port-register skew script, IR drop
-- the 1.04 GHz ECO rounds: `eco/round.tcl`, `eco.mk` and `signoff/tess_out_eco.toml` are
-  written and were tried on a global-route database (0.6% of cells changed), not on the
-  routed base
-- RTL freeze is not declared yet
+- the 1.04 GHz revision. ECO round 1 (`eco/round.tcl` on the base database) met 962 ps
+  setup with 41 threshold swaps, but they left hold at SS 2.0 ps short on three scan
+  paths, and the three hold buffers that repair then placed need a detailed route of the
+  whole block (about 100 minutes on 14 threads), which was not run. So there is no ECO
+  database, no ECO sign-off and no round summary yet.
+- a full `make signoff` in one piece from a clean checkout. Run 7's stages were rebuilt by
+  make from content stamps on the cached build of run 6, and the database is what the
+  committed scripts give, but no run has gone from an empty `build/` to the verdict.
+
+RTL freeze: the RTL is frozen as of commit 2fde395, its last change. No run since has
+called for an RTL change. A later RTL change needs a reason from a report, a review or a
+failing test.
+
 
 ## Known weaknesses
 
+- Partial rerouting on this block stopped the detailed router with DRT-1231 (a pin with
+  no access point) three times, so the repair stage routes every signal net again from
+  its guides, which takes as long as the first detailed route (100 minutes on 14
+  threads). Any ECO round that adds or moves a cell costs the same.
+- Slew repair on the routed block made one repeater of a hold cell (`HB1xp67`), since the
+  hold cells are freed for hold repair and are buffers to the resizer. The threshold-swap
+  stage recovered that path (+17.0 ps on the flow's extraction), but slew repair should
+  not use hold cells.
+- `flow/reroute.tcl` still holds the procedures that routed only the neighbours' nets
+  again; no stage calls them since flow run 7.
+- The threshold swaps of ECO round 1 made hold worse on scan paths; the round script
+  does not yet weigh hold when it chooses swaps.
 - Mutant 109 (the packer's one-cycle wait after withdrawing a port request) survives. It
   shows at the pins only as a batch leaving a cycle sooner, which the specification leaves
   free, so no test from the specification can catch it. The wait itself has no effect,
@@ -96,11 +130,17 @@ in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 | --- | --- |
 | `make ci` | the test command: model checks, synthesis through placement with its checks, floorplan and scan targets, early sign-off, scan shift and four-state checks, and sign-off of the bench, coverage and mutants |
 | `make place` | synthesis, floorplan, power grid, scan and placement under `build/tess_out/` |
-| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks on the final netlist |
+| `make route` | the clock tree, global and detailed routing, repair on the routed block and threshold swaps (`build/tess_out/6_5_route_swap.odb`) |
+| `make finish` | fill, the final database, DEF, netlist, parasitics, GDS and layout picture |
+| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run, the project's own checks on the final netlist and the ECO rounds; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
 | `make eco` | the timing ECO rounds of the 1.04 GHz revision on the routed base |
 | `python3 model/make_cases.py` | writes the test cases in `tests/cases/` from the reference model |
 
-`build/` may be a link to a cache folder; every result rebuilds from the checkout.
+`build/` may be a link to a cache folder; every result rebuilds from the checkout. Stages
+run on 8 threads (`THREADS`), and the detailed router of the repair stage and of ECO
+rounds on 14 (`ROUTE_THREADS`); results repeat only at the same counts. From an empty
+`build/`, the stages to the final database take about four and a half hours, two thirds
+of it in the two detailed routes.
 
 ## Documents
 
