@@ -172,12 +172,7 @@ set_propagated_clock [all_clocks]
 step_done read
 
 # Nets without wires at the start
-set unrouted_before 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted_before
-  }
-}
+set unrouted_before [reroute::unrouted_nets $block]
 
 # Timing before
 set before_timing [report_round_timing before $out]
@@ -187,16 +182,7 @@ set before_pins [net_pins $block]
 
 # The clock tree and its gates are frozen. Repair leaves clock nets alone, and the buffers
 # that drive them are held as well; clock gates may not be swapped for another size.
-set clock_cells {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      $inst setDoNotTouch 1
-      lappend clock_cells $inst
-      break
-    }
-  }
-}
+set clock_cells [reroute::hold_clock_cells $block]
 set_dont_use {ICG*}
 puts "held: [llength $clock_cells] cells that drive clock nets"
 
@@ -233,7 +219,7 @@ set spent [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 set hold_buffers [expr {int($added_resized_limit / 100.0 * $base_cells) - $spent - 50}]
 # The base was repaired to 4 ps of hold on its own extraction, so a round adds hold
 # buffers only where a swap has made hold fail, and then keeps 2 ps: every buffer costs
-# a detailed route of the block, about an hour on 12 threads.
+# a detailed route of the whole block, 100 minutes on 14 threads in flow run 7.
 set instances [llength [$block getInsts]]
 set hold_worst [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 puts [format "hold before hold repair: %.1f ps" $hold_worst]
@@ -361,23 +347,15 @@ if {$rerouted} {
   puts "no net changed its pins, so neither router is run"
   set drc_count "not counted (no net routed again)"
 }
-# A round that ran no router leaves as many nets without wires as it found; the router
-# leaves none where pins meet directly.
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-puts "nets without wires: $unrouted_before at the start, $unrouted now"
-if {!$rerouted && $unrouted != $unrouted_before} {
-  error "round $round leaves $unrouted nets without wires, against $unrouted_before at its start"
+# A round that ran no router leaves the same nets without wires as it found.
+set unrouted [reroute::unrouted_nets $block]
+puts "nets without wires: [llength $unrouted_before] at the start, [llength $unrouted] now"
+if {!$rerouted && $unrouted ne $unrouted_before} {
+  error "round $round leaves [llength $unrouted] nets without wires, against [llength $unrouted_before] at its start"
 }
 step_done detailed_route
 
-foreach inst $clock_cells {
-  $inst setDoNotTouch 0
-}
+reroute::release $clock_cells
 
 # Fill and supplies
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

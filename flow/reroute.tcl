@@ -1,5 +1,5 @@
-# Routing again after a repair on a routed database, shared by the repair stage and the
-# ECO rounds.
+# Work on a routed database, shared by the repair and threshold-swap stages and the ECO
+# rounds: holding the clock tree, counting nets without wires, and routing again.
 #
 # The detailed router keeps the wires of nets that still have them, and routes the rest
 # from the guides that the database keeps for every net. When only the changed nets and
@@ -13,66 +13,7 @@
 # router runs again.
 
 namespace eval reroute {
-  # How far from a changed cell a neighbour counts, in microns, across the cell's row and
-  # the rows above and below it
-  variable reach_um 0.3
   variable attempts 4
-}
-
-# Placed standard cells by the bottom edge of their row, as {x_min x_max name}
-proc reroute::rows {block} {
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
-  }
-  return $rows
-}
-
-proc reroute::signal_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
-      lappend nets [$net getName]
-    }
-  }
-  return $nets
-}
-
-# Signal nets of the cells that stand within reach of any of the named cells
-proc reroute::neighbour_nets {block names} {
-  variable reach_um
-  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
-  set rows [rows $block]
-  set nets {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    set low [expr {[$box xMin] - $reach}]
-    set high [expr {[$box xMax] + $reach}]
-    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-      if {![dict exists $rows $y]} {
-        continue
-      }
-      foreach entry [dict get $rows $y] {
-        lassign $entry x_min x_max other
-        if {$x_max >= $low && $x_min <= $high && $other ne $name} {
-          foreach net [signal_nets [$block findInst $other]] {
-            dict set nets $net 1
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
 }
 
 # Every net that is not a supply or a clock
@@ -141,4 +82,38 @@ proc reroute::detailed_route {block log drc_report} {
     puts "attempt $attempt stopped at $pin (DRT-1231); wires destroyed on [reroute::destroy_wires $block $nets] nets of $inst_name"
   }
   error "detailed_route: DRT-1231 after $attempts attempts"
+}
+
+# Cells that drive clock nets get dont_touch, so that repair leaves the tree as built.
+# Returns them, for reroute::release.
+proc reroute::hold_clock_cells {block} {
+  set held {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+        break
+      }
+    }
+  }
+  return $held
+}
+
+proc reroute::release {insts} {
+  foreach inst $insts {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Nets with two or more pins and no wires, sorted by name. The router leaves none where
+# pins meet directly, so a change in this list means that wires were lost.
+proc reroute::unrouted_nets {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend found [$net getName]
+    }
+  }
+  return [lsort $found]
 }

@@ -1,7 +1,8 @@
 # Repair on the extracted parasitics of the routed block: late port-register clocks, slew
-# and hold, then routing of what the repair changed
+# and hold, then routing of every signal net again
 source flow/setup.tcl
 source flow/reroute.tcl
+source flow/port_registers.tcl
 set ::clock_tree_built 1
 read_design $build/6_3_route_named.odb
 set_propagated_clock [all_clocks]
@@ -33,23 +34,7 @@ proc masters {block} {
   return $found
 }
 
-proc net_pins {block} {
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [$iterm getName]
-    }
-    dict set found [$net getName] [lsort $names]
-  }
-  return $found
-}
-
 set before [masters $block]
-set before_pins [net_pins $block]
 
 # Late port registers
 # Registers on port paths must arrive within 5% of the period of the registers' mean clock
@@ -60,17 +45,7 @@ set before_pins [net_pins $block]
 # pins, so the wires stay as routed, and the whole gated subtree arrives earlier.
 set period [expr {$::env(PERIOD_PS) * 1e-12}]
 set late_bar [expr {0.04 * $period}]
-set inputs {}
-foreach port [get_ports -filter "direction == input" *] {
-  if {[get_full_name $port] ni {clk scan_en test_mode} && ![string match scan_in* [get_full_name $port]]} {
-    lappend inputs $port
-  }
-}
-set port_registers {}
-foreach inst [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells -trace_arcs enabled] \
-    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled]] {
-  dict set port_registers [get_full_name $inst] 1
-}
+set port_registers [port_registers]
 
 proc slvt_twin {master_name} {
   if {![string match *_ASAP7_75t_L $master_name]} {
@@ -142,14 +117,7 @@ step_done clock
 # nets move hold by a few picoseconds and sign-off read the worst hold path 1.1 ps worse
 # than this session did (flow run 6); a margin of 8 ps took over 1,400 buffers. Repair
 # leaves the clock tree alone.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      $inst setDoNotTouch 1
-      break
-    }
-  }
-}
+set clock_cells [reroute::hold_clock_cells $block]
 set_dont_use {ICG*}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -192,24 +160,17 @@ step_done placement
 set added 0
 set resized 0
 set moved 0
-set touched {}
-set after [masters $block]
-dict for {name now} $after {
+dict for {name now} [masters $block] {
   if {![dict exists $before $name]} {
     incr added
-    dict set touched $name 1
     continue
   }
   set was [dict get $before $name]
   if {[lindex $was 0] ne [lindex $now 0]} {
     incr resized
-    if {$name ni $swapped} {
-      dict set touched $name 1
-    }
   }
   if {[lrange $was 1 2] ne [lrange $now 1 2]} {
     incr moved
-    dict set touched $name 1
   }
 }
 puts "repair: $added added, $resized resized (of them [llength [lsort -unique $swapped]] clock cells to SLVT), $moved moved"
@@ -228,8 +189,6 @@ set_thread_count $::env(ROUTE_THREADS)
 set attempts [reroute::detailed_route $block $build/logs/6_4_route_repair.log $reports/6_4_route_drc.rpt]
 step_done "detailed_route (attempt $attempts)"
 check_antennas -report_file $reports/6_4_route_antenna.rpt
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
+reroute::release $clock_cells
 write_db $build/6_4_route_repair.odb
 step_done write

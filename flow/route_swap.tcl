@@ -2,9 +2,11 @@
 # A swap to the SLVT twin keeps the cell's footprint and pins, so every wire stays as
 # routed and no router runs. The resizer chooses the swaps here, but it calls the global
 # router back on each one, which drops the wires of the cell's nets; so this session only
-# writes its list, and flow/route_swap_apply.tcl makes the swaps on a fresh copy. Flow run 7 left one endpoint 26 ps short at SS, behind a
-# slew repeater that repair had made of a hold cell (HB1xp67, 141 ps).
+# writes its list, and flow/route_swap_apply.tcl makes the swaps on a fresh copy.
+# Flow run 7 left one endpoint 26 ps short at SS, behind a slew repeater that repair had
+# made of a hold cell (HB1xp67, 141 ps).
 source flow/setup.tcl
+source flow/reroute.tcl
 set ::clock_tree_built 1
 read_design $build/6_4_route_repair.odb
 set_propagated_clock [all_clocks]
@@ -16,42 +18,20 @@ set block [ord::get_db_block]
 report_worst_slack -max
 report_worst_slack -min
 
-# Nets without wires before the swaps: the router leaves none where pins meet directly.
-proc unrouted_nets {block} {
-  set found {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend found [$net getName]
-    }
-  }
-  return [lsort $found]
-}
-set unrouted_before [unrouted_nets $block]
-puts "nets without wires before the swaps: [llength $unrouted_before]"
-
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Clock cells stay as built.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      $inst setDoNotTouch 1
-      break
-    }
-  }
-}
+set clock_cells [reroute::hold_clock_cells $block]
 set_dont_use {ICG*}
 # The resizer calls the global router back on each swap, so the router's incremental mode
 # is opened. It is never closed, since closing it would drop the wires of the nets it
 # marked, and a swap leaves every wire as it is.
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -repair_tns 100
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
+reroute::release $clock_cells
 
 # Every change must be a swap between the LVT and SLVT twins of one cell.
 set swaps 0

@@ -1,20 +1,12 @@
 # Threshold swaps on the routed block: the swaps that flow/route_swap.tcl chose, made by
 # the database alone on a fresh copy, so that no router drops a wire
 source flow/setup.tcl
+source flow/reroute.tcl
 read_db $build/6_4_route_repair.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc unrouted_nets {block} {
-  set found {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend found [$net getName]
-    }
-  }
-  return [lsort $found]
-}
-set unrouted_before [unrouted_nets $block]
+set unrouted_before [reroute::unrouted_nets $block]
 
 set swaps 0
 set channel [open $build/6_5_route_swap.txt]
@@ -35,7 +27,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 puts "threshold swaps made: $swaps"
-if {[unrouted_nets $block] ne $unrouted_before} {
+if {[reroute::unrouted_nets $block] ne $unrouted_before} {
   error "nets lost their wires in the swaps"
 }
 write_db $build/6_5_route_swap.odb

@@ -13,19 +13,8 @@ set period [expr {$::env(PERIOD_PS) * 1e-12}]
 set port_bar [expr {max(0.05 * $period, 30e-12)}]
 
 # Port registers
-# Test inputs are held by case analysis in functional mode, and scan_in only reaches
-# registers through it.
-set inputs {}
-foreach port [get_ports -filter "direction == input" *] {
-  if {[get_full_name $port] ni {clk scan_en test_mode} && ![string match scan_in* [get_full_name $port]]} {
-    lappend inputs $port
-  }
-}
-set port_registers {}
-foreach inst [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells -trace_arcs enabled] \
-    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled]] {
-  dict set port_registers [get_full_name $inst] 1
-}
+source flow/port_registers.tcl
+set port_registers [port_registers]
 
 # Arrivals
 set macros [::clock_arrival::macros]
