@@ -25,6 +25,9 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 7    3      55,007  11,859  sign-off   +17.0     0         +3.0       --        0      16,054      Repair on the routed block
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
+ECO rounds of the 1.04 GHz revision have records of their own: ``eco_round1.rst``
+(stopped before its detailed route).
+
 Hold before the clock tree is no figure of merit. Sign-off rows give setup at SS and the
 worst hold at any corner, from sign-off's own extraction; their DRC column is sign-off's
 count of violations outside the 18 rules that stock blocks break too.

@@ -39,7 +39,7 @@ rebuilds from the repair stage on.
 | global-route overflow, router markers | none | 0 and 0 (eight passes) | flow run 7 |
 | DRC, LVS, antennas | no violation beyond a stock block's | 0 beyond the 28,128 markers in the 18 rules that stock blocks break; LVS and antennas clean | sign-off `drc`, `lvs`, `antenna` on flow run 7 |
 | static IR drop per rail | at most 3% | 1.80% and 1.92% on the two rails (worst 13.4 mV); power 63.6 mW at the workload | sign-off `ir` on flow run 7 |
-| setup at SS after ECO, 1.04 GHz | no negative slack | not closed: round 1's 41 threshold swaps took setup from -21.0 to +12.8 ps (flow's extraction), then hold at SS fell to -2.0 ps on three scan paths | ECO round 1, stopped before its detailed route |
+| setup at SS after ECO, 1.04 GHz | no negative slack | not closed: round 1's 41 threshold swaps took setup from -21.0 to +12.8 ps (flow's extraction), then hold at SS fell to -2.0 ps on three scan paths | ECO round 1 (`runs/eco_round1.rst`), stopped before its detailed route |
 | ECO changes per round | 3% added or resized, 5% moved | round 1 before routing: 3 added and 41 resized (0.07%), 0 moved | ECO round 1 |
 
 ## Status
