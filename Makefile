@@ -75,7 +75,7 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $< flow/route.tcl flow/setup.tcl $(SDC_FILE)
 
 $(STAMPS)/detail_route: $(STAMPS)/route FORCE
-	@$(STAMP) $@ $< flow/detail_route.tcl flow/setup.tcl $(SDC_FILE)
+	@$(STAMP) $@ $< flow/detail_route.tcl flow/setup.tcl $(SDC_FILE) --setting ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(STAMPS)/route_extract: $(STAMPS)/detail_route FORCE
 	@$(STAMP) $@ $< flow/route_extract.tcl flow/setup.tcl $(SDC_FILE)

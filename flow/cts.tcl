@@ -9,10 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_false_path -setup -from [get_ports test_mode]
 
 # Cells
-# The kit's hold cells fall under the *xp* pattern, so they are freed again by name for
-# hold repair to use.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The kit estimates clock wires at 51 ohm/um, while the tree runs on M5 at 19.
@@ -127,6 +124,10 @@ estimate_parasitics -placement
 # Timing repair
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# The kit's hold cells fall under the *xp* pattern, so they are freed by name for hold
+# repair alone.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -7,6 +7,9 @@ set_false_path -setup -from [get_ports test_mode]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $build/reports
 
+# The router runs on more threads than the other stages, fixed as well, since it takes
+# most of the flow's time and nothing else runs beside it.
+set_thread_count $::env(ROUTE_THREADS)
 set start [clock seconds]
 detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
 puts [format "time detailed_route: %d s" [expr {[clock seconds] - $start}]]

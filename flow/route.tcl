@@ -5,7 +5,6 @@ read_design $build/5_cts.odb
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports test_mode]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set reports $build/reports
@@ -31,13 +30,20 @@ global_route -congestion_report_file $reports/6_route_congestion.rpt -verbose
 stage_time global_route $start
 
 # Repair on global-route parasitics
-# Hold repair is bounded, because a hold miss that buffers cannot mend comes from the
-# clock arrivals and belongs to the tree stage.
+# Routed wires are longer than this estimate. Flow run 6 lost 9.7 ps of hold at SS and
+# broke the slew limit on one wide net after detailed routing, so slew and capacitance
+# keep 20% and hold keeps 10 ps here, and the repair stage after routing has little left
+# to buffer. Hold repair is bounded, because a hold miss that buffers cannot mend comes
+# from the clock arrivals and belongs to the tree stage.
 set start [clock seconds]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+
+# The kit's hold cells fall under the *xp* pattern. They are freed by name for hold
+# repair only, since repair_design took HB1xp67 as a slew repeater (flow run 7).
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 8
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repair.rpt

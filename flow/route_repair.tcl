@@ -1,5 +1,5 @@
-# Repair on the extracted parasitics of the routed block: late port-register clocks, slew
-# and hold, then routing of every signal net again
+# Repair on the extracted parasitics of the routed block: late port-register clocks, clock
+# pin slew, slew and hold, then routing of the nets that changed
 source flow/setup.tcl
 source flow/reroute.tcl
 source flow/port_registers.tcl
@@ -8,7 +8,6 @@ read_design $build/6_3_route_named.odb
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports test_mode]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set block [ord::get_db_block]
@@ -107,6 +106,41 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
   }
 }
+
+# Clock pin slew
+# Sign-off holds register clock pins to 60 ps at TT. Routed leaf nets can pass that
+# (flow run 7: job0[51]_reg/CLK at 61.4 ps at TT, 77.9 ps at SS), and the ratio was 0.79
+# there, so each leaf whose sinks exceed 68 ps at SS gets the SLVT twin of its driver.
+set clock_slew_bar 68e-12
+set slow_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $slow_leaves [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "" || [get_property $pin slew_max] * 1e-12 <= $clock_slew_bar} {
+      continue
+    }
+    dict set slow_leaves [$net getName] [$driver getInst]
+    break
+  }
+}
+dict for {net cell} $slow_leaves {
+  set twin [slvt_twin [[$cell getMaster] getName]]
+  puts "clock leaf $net over [format %.0f [expr {$clock_slew_bar * 1e12}]] ps, driver [$cell getName] [expr {$twin eq "" ? "has no SLVT twin" : "to $twin"}]"
+  if {$twin ne ""} {
+    $cell swapMaster [[ord::get_db] findMaster $twin]
+    lappend swapped [$cell getName]
+  }
+}
 puts "clock cells moved to SLVT: [llength [lsort -unique $swapped]]"
 step_done clock
 
@@ -122,6 +156,9 @@ set_dont_use {ICG*}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 step_done repair_design
+
+# The kit's hold cells fall under the *xp* pattern and are freed for hold repair alone.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 4 -setup_margin 2 -max_buffer_percent 3
 step_done repair_hold
 
@@ -156,38 +193,70 @@ foreach inst $locked {
 check_placement -verbose
 step_done placement
 
-# Counts
+# Counts, and the nets whose pins changed
+# A new cell's nets and those of a resized or moved cell need new wires. An SLVT twin
+# keeps the footprint and pins, so its nets keep theirs.
 set added 0
 set resized 0
 set moved 0
+set changed_nets {}
 dict for {name now} [masters $block] {
+  set touched 0
   if {![dict exists $before $name]} {
     incr added
-    continue
+    set touched 1
+  } else {
+    set was [dict get $before $name]
+    if {[lindex $was 0] ne [lindex $now 0]} {
+      incr resized
+      if {$name ni $swapped} {
+        set touched 1
+      }
+    }
+    if {[lrange $was 1 2] ne [lrange $now 1 2]} {
+      incr moved
+      set touched 1
+    }
   }
-  set was [dict get $before $name]
-  if {[lindex $was 0] ne [lindex $now 0]} {
-    incr resized
-  }
-  if {[lrange $was 1 2] ne [lrange $now 1 2]} {
-    incr moved
+  if {$touched} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed_nets [$net getName] 1
+      }
+    }
   }
 }
-puts "repair: $added added, $resized resized (of them [llength [lsort -unique $swapped]] clock cells to SLVT), $moved moved"
+set changed_nets [dict keys $changed_nets]
+puts "repair: $added added, $resized resized (of them [llength [lsort -unique $swapped]] clock cells to SLVT), $moved moved, [llength $changed_nets] nets changed"
 
 # Routing
-# The global router routes the nets that repair changed and writes their guides. Then
-# every signal net loses its wires and is routed again from its guides (flow/reroute.tcl
-# says why); the clock nets keep theirs.
+# The global router routes the changed nets and writes their guides, and the detailed
+# router routes them again from those guides. Where kept wires leave a pin no access
+# point, the router stops with DRT-1231 (flow/reroute.tcl says more); after three such
+# stops every signal net loses its wires and is routed again, which took 100 minutes in
+# flow run 7. Clock nets keep their wires, so that the tree's arrivals stay as built.
 global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rpt
 step_done global_route
-set nets [reroute::all_signal_nets $block]
-puts "signal nets to route again: [llength $nets], wires destroyed: [reroute::destroy_wires $block $nets]"
 # The router runs on more threads than the other stages, fixed as well, since it takes
 # most of the stage's time and nothing else runs beside it.
 set_thread_count $::env(ROUTE_THREADS)
-set attempts [reroute::detailed_route $block $build/logs/6_4_route_repair.log $reports/6_4_route_drc.rpt]
-step_done "detailed_route (attempt $attempts)"
+set log $build/logs/6_4_route_repair.log
+set drc $reports/6_4_route_drc.rpt
+if {![llength $changed_nets]} {
+  puts "no net changed, so no wire is routed again"
+} else {
+  puts "changed nets to route again: [llength $changed_nets], wires destroyed: [reroute::destroy_wires $block $changed_nets]"
+  if {[catch {reroute::detailed_route $block $log $drc} message]} {
+    puts "routing the changed nets stopped: $message"
+    set nets [reroute::all_signal_nets $block]
+    puts "signal nets to route again: [llength $nets], wires destroyed: [reroute::destroy_wires $block $nets]"
+    set message "every signal net, attempt [reroute::detailed_route $block $log $drc]"
+  } else {
+    set message "changed nets, attempt $message"
+  }
+  step_done "detailed_route ($message)"
+}
 check_antennas -report_file $reports/6_4_route_antenna.rpt
 reroute::release $clock_cells
 write_db $build/6_4_route_repair.odb
