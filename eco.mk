@@ -15,21 +15,29 @@ eco: $(ECO)/$(ECO_LAST)/final.gds
 	ln -sfn $(ECO_LAST) $(ECO)/last
 
 $(STAMPS)/eco: FORCE
-	@$(STAMP) $@ eco/round.tcl eco/tess_out_func_eco.sdc flow/reroute.tcl flow/setup.tcl $(SDC_FILE) \
-	  --setting ROUTE_THREADS=$(ROUTE_THREADS)
+	@$(STAMP) $@ eco/round.tcl eco/round_apply.tcl eco/round_summary.tcl eco/round_procs.tcl \
+	  eco/tess_out_func_eco.sdc flow/reroute.tcl flow/setup.tcl $(SDC_FILE) --setting ROUTE_THREADS=$(ROUTE_THREADS)
 
 # Round 1 starts from the base and round N from round N-1, with the parasitics that were
 # extracted beside its start database.
 ECO_START = $(if $(filter 1,$(1)),$(BUILD)/final.odb,$(ECO)/round$(shell expr $(1) - 1)/final.odb)
 
-# One round: its database, its GDS, and its own check of equivalence, freeze and slack
+# One round: its database, its GDS, and its own check of equivalence, freeze and slack.
+# A round of threshold swaps alone only lists them, and a second session makes them on a
+# fresh copy of the start; a third extracts the round and writes its summary.
+ECO_ENV = ECO_ROUND=round$(1) ECO_START=$(call ECO_START,$(1)) ECO_OUT=$(ECO)/round$(1) THREADS=8 PERIOD_PS=962
+
 define ECO_ROUND
 $(ECO)/round$(1)/final.odb: $(call ECO_START,$(1)) $(STAMPS)/eco
 	@mkdir -p $$(@D)
-	ECO_ROUND=round$(1) ECO_START=$(call ECO_START,$(1)) ECO_OUT=$$(@D) \
-	  THREADS=8 PERIOD_PS=962 $$(call ECO_TIMED,round$(1)) $(ECO_OPENROAD) eco/round.tcl \
-	  > $$(@D)/round.log 2>&1 \
+	rm -f $$(@D)/swaps.txt $$(@D)/routing.txt
+	$(ECO_ENV) $$(call ECO_TIMED,round$(1)) $(ECO_OPENROAD) eco/round.tcl > $$(@D)/round.log 2>&1 \
 	  || (tail -20 $$(@D)/round.log; exit 1)
+	if [ -f $$(@D)/swaps.txt ]; then \
+	  $(ECO_ENV) $(ECO_OPENROAD) eco/round_apply.tcl > $$(@D)/apply.log 2>&1 \
+	    || (tail -20 $$(@D)/apply.log; exit 1); fi
+	$(ECO_ENV) $$(call ECO_TIMED,round$(1)_summary) $(ECO_OPENROAD) eco/round_summary.tcl \
+	  > $$(@D)/summary.log 2>&1 || (tail -30 $$(@D)/summary.log; exit 1)
 
 $(ECO)/round$(1)/final.def $(ECO)/round$(1)/final.v $(ECO)/round$(1)/final.spef: $(ECO)/round$(1)/final.odb ;
 
