@@ -66,6 +66,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
   foreach name $undone {
+    puts "swap undone for hold: $name"
     set inst [$block findInst $name]
     $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before_places $name] 0]]
     $inst setDoNotTouch 1

@@ -19,6 +19,11 @@ name = "func"
 sdc = ["constraints/tess_out_func.sdc", "eco/tess_out_func_eco.sdc"]
 vars = { PERIOD_PS = "962" }
 
+# Power and IR drop are judged at the refresh revision's clock, so the workload run gets
+# its period.
+[power]
+workload = "test=workload +period_ns=0.962"
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/tess_out_shift.sdc"]
