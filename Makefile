@@ -208,8 +208,10 @@ clock-arrivals: $(BUILD)/final.odb
 # Every stage to GDS, the sign-off run and the project's own checks on the final netlist.
 # Each step runs even when one before it fails, and the target fails if any did.
 # RECORD=1 writes the run's figures to runs/signoff.csv instead of comparing with it.
+# The ECO rounds and their sign-off run beside the base's sign-off, with their own log.
 signoff: finish views
 	status=0; \
+	$(if $(ECO_SIGNOFF),$(MAKE) $(ECO_SIGNOFF) > $(LOGS)/eco_signoff.log 2>&1 & eco_job=$$!;) \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(if $(RECORD),--record) --out build/signoff/$(DESIGN) \
 	  || status=1; \
 	$(MAKE) scan-sim xcheck NETLIST=$(BUILD)/final.v || status=1; \
@@ -217,7 +219,7 @@ signoff: finish views
 	  | tee $(REPORTS)/final_cells.txt || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-arrivals || status=1; \
-	$(if $(ECO_SIGNOFF),$(MAKE) $(ECO_SIGNOFF) || status=1;) \
+	$(if $(ECO_SIGNOFF),wait $$eco_job || status=1; tail -45 $(LOGS)/eco_signoff.log;) \
 	exit $$status
 
 # Floorplan and scan targets, on the placed design

@@ -51,6 +51,6 @@ endef
 
 $(foreach n,$(shell seq $(ECO_ROUNDS)),$(eval $(call ECO_ROUND,$(n))))
 
-# Every round's own check, then the whole run on the last round
-eco-signoff: eco $(foreach name,$(ECO_NAMES),build/signoff/eco_$(name)/report.json)
+# Each round before the last gets its own check, and the whole run judges the last round
+eco-signoff: eco $(foreach name,$(filter-out $(ECO_LAST),$(ECO_NAMES)),build/signoff/eco_$(name)/report.json)
 	signoff run signoff/tess_out_eco.toml -j $(THREADS) $(if $(RECORD),--record) --out build/signoff/$(DESIGN)-eco

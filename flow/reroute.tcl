@@ -7,10 +7,10 @@
 # free access point, and the router stopped with DRT-1231 after tens of minutes (flow
 # run 7: the SE pin of a flop beside a hold buffer at 55% of the first pass, and the D
 # pin of u_port1.u_prefetch.bank_b[218]_reg in the second pass, twice, the second time
-# with a free site beside every new cell). A pin that stops the router has its nets'
-# wires destroyed before the router runs again, up to three times. Callers then fall
-# back to routing every signal net again from its guides, with the clock nets' wires
-# kept, so that the tree's arrivals stay as built.
+# with a free site beside every new cell), and in flow run 8 it did not converge. So
+# every signal net loses its wires and is routed again from its guides, with the clock
+# nets' wires kept, so that the tree's arrivals stay as built. A pin that still stops the
+# router has its nets' wires destroyed before the router runs again, up to three times.
 
 namespace eval reroute {
   variable attempts 3

@@ -1,5 +1,5 @@
 # Repair on the extracted parasitics of the routed block: late port-register clocks, clock
-# pin slew, slew and hold, then routing of the nets that changed
+# pin slew, slew and hold, then routing of every signal net again
 source flow/setup.tcl
 source flow/reroute.tcl
 source flow/port_registers.tcl
@@ -231,31 +231,24 @@ set changed_nets [dict keys $changed_nets]
 puts "repair: $added added, $resized resized (of them [llength [lsort -unique $swapped]] clock cells to SLVT), $moved moved, [llength $changed_nets] nets changed"
 
 # Routing
-# The global router routes the changed nets and writes their guides, and the detailed
-# router routes them again from those guides. Where kept wires leave a pin no access
-# point, the router stops with DRT-1231 (flow/reroute.tcl says more); after three such
-# stops every signal net loses its wires and is routed again, which took 100 minutes in
-# flow run 7. Clock nets keep their wires, so that the tree's arrivals stay as built.
+# The global router routes the changed nets and writes their guides. Then every signal
+# net loses its wires and is routed again from its guides; the clock nets keep theirs, so
+# that the tree's arrivals stay as built. Routing only the changed nets again stopped on
+# DRT-1231 in flow run 7 (flow/reroute.tcl), and in flow run 8, with 36 changed nets, it
+# did not converge: 1,454, 1,457 and 1,290 markers after three passes, 525 of them M1 and
+# 752 M2 spacing in every pass. Routing every net took 100 minutes in run 7.
 global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rpt
 step_done global_route
-# The router runs on more threads than the other stages, fixed as well, since it takes
-# most of the stage's time and nothing else runs beside it.
-set_thread_count $::env(ROUTE_THREADS)
-set log $build/logs/6_4_route_repair.log
-set drc $reports/6_4_route_drc.rpt
 if {![llength $changed_nets]} {
   puts "no net changed, so no wire is routed again"
 } else {
-  puts "changed nets to route again: [llength $changed_nets], wires destroyed: [reroute::destroy_wires $block $changed_nets]"
-  if {[catch {reroute::detailed_route $block $log $drc} message]} {
-    puts "routing the changed nets stopped: $message"
-    set nets [reroute::all_signal_nets $block]
-    puts "signal nets to route again: [llength $nets], wires destroyed: [reroute::destroy_wires $block $nets]"
-    set message "every signal net, attempt [reroute::detailed_route $block $log $drc]"
-  } else {
-    set message "changed nets, attempt $message"
-  }
-  step_done "detailed_route ($message)"
+  set nets [reroute::all_signal_nets $block]
+  puts "signal nets to route again: [llength $nets], wires destroyed: [reroute::destroy_wires $block $nets]"
+  # The router runs on more threads than the other stages, fixed as well, since it takes
+  # most of the stage's time and nothing else runs beside it.
+  set_thread_count $::env(ROUTE_THREADS)
+  set attempts [reroute::detailed_route $block $build/logs/6_4_route_repair.log $reports/6_4_route_drc.rpt]
+  step_done "detailed_route (attempt $attempts)"
 }
 check_antennas -report_file $reports/6_4_route_antenna.rpt
 reroute::release $clock_cells
