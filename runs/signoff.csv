@@ -16,3 +16,20 @@ tess_out,setup_slack_ns,0.017031
 tess_out,synth_cells,55007
 tess_out,timed_endpoints,51656
 tess_out,wire_length_um,444412
+tess_out-eco,bench_first_beat_cycles,21
+tess_out-eco,bench_lanes,3
+tess_out-eco,bench_quad16_cycles,149
+tess_out-eco,cell_area_um2,9834.5
+tess_out-eco,core_area_um2,28226.9
+tess_out-eco,die_area_um2,29262.6
+tess_out-eco,excepted_endpoints,204
+tess_out-eco,exceptions,6
+tess_out-eco,hold_slack_ns,0.002122
+tess_out-eco,multicycles,3
+tess_out-eco,period_ns,0.962
+tess_out-eco,power_mw,64.9099
+tess_out-eco,quad16_cycles_x_lanes,447
+tess_out-eco,setup_slack_ns,0.012826
+tess_out-eco,synth_cells,55007
+tess_out-eco,timed_endpoints,51656
+tess_out-eco,wire_length_um,444412
