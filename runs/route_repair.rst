@@ -108,8 +108,9 @@ routing, placement and power grid. It failed on:
   while every signal net was routed again around them.
 - ``rtl``: 969 of 11,960 registers whose next-state functions differ from the RTL's,
   first ``u_pipes.g_pipe[0].u_walker.b_one`` and ``balance[1..3]``. ``equiv`` proves the
-  final netlist equal to the synthesised one, so synthesis changed them; the cause has
-  not been read. The check could not read run 6's netlist, so it ran here first.
+  final netlist equal to the synthesised one, so synthesis changed them (causes in
+  ``runs/rtl_check.rst``). The check could not read run 6's netlist, so it ran here
+  first.
 - ``structure``: the AXI port's constant responses and its unread address bits 1:0 and
   protection bits, which were not yet listed under ``[[allow]]``.
 

@@ -26,7 +26,8 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
 ECO rounds of the 1.04 GHz revision have records of their own: ``eco_round1.rst``
-(stopped before its detailed route).
+(two trials on run 7's base, the second signed off at 0.962 ns but for the base's clock
+slew and ``rtl``). The causes of the ``rtl`` check's failure are in ``rtl_check.rst``.
 
 Hold before the clock tree is no figure of merit. Sign-off rows give setup at SS and the
 worst hold at any corner, from sign-off's own extraction; their DRC column is sign-off's

@@ -16,12 +16,10 @@ scan and signal pins in red).
 
 Figures come from the runs named in the last column. Flow runs are listed in
 [runs/runs.rst](runs/runs.rst), each with a record beside it. Flow run 7 and its
-sign-off run were made from the flow scripts of commit b60d626; the sign-off
-configuration gained its two `[[allow]]` entries after that run. The commit after it
-moved procedures that several flow scripts repeated into shared files, without changing
-what the scripts do: each edited script was run on run 7's databases up to its router
-or its database write, not through a whole stage. Its content stamps differ, so `make`
-rebuilds from the repair stage on.
+sign-off run were made from the flow scripts of commit b60d626, and ECO round 1 and its
+sign-off run on that base from the ECO scripts of commit 95a9ab0. The flow scripts have
+changed since (global-route margins, hold cells, clock leaf slew), so `make` now gives
+flow run 8, which is in progress from an empty `build/` (below).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -30,32 +28,42 @@ rebuilds from the repair stage on.
 | cells (synthesis) | planned 48,000, ceiling 96,000 | 55,007 | sign-off `size`, flow run 3 |
 | starting utilization, outline | 52%, 2:1, long edge south | 52.0%, core 237.6 x 118.8 um | flow run 3, `make check-floorplan` |
 | scan chains | 16, full scan | 16 of 741 or 742 flip-flops, all shift | `make scan-sim` on the final netlist of flow run 7 |
-| SLVT share of cells | at most 28% | 3.7% (2,430 of 65,230) | `scripts/cell_count.py` on the final netlist of flow run 7 |
+| SLVT share of cells | at most 28% | 3.7% (2,430 of 65,230) at 1.00 GHz, 3.66% after the ECO | `scripts/cell_count.py` on flow run 7; ECO round 1 summary |
 | setup at SS, 1.00 GHz, with OCV (sign-off) | no negative slack | +17.0 ps | sign-off run on flow run 7 |
 | hold at SS, TT and FF (sign-off) | no negative slack | +12.6 ps at SS, +8.0 ps at TT, +3.0 ps at FF | sign-off run on flow run 7 |
 | port registers against the mean clock arrival | within 5% of the period (50 ps) | 30.4 ps at SS, 26.0 ps at FF, over all 11,859 registers | `make clock-arrivals` on flow run 7; sign-off `clocks` (30.4 ps) |
-| slew, capacitance, fanout | kit and SDC limits | no pin over | sign-off `electrical` on flow run 7 |
+| slew, capacitance, fanout | kit and SDC limits | no pin over | sign-off `electrical` on flow run 7 and on ECO round 1 |
 | clock slew at register pins, TT | at most 60 ps (sign-off's rule for the kit) | 61.4 ps at 2 of 11,859 pins: open | sign-off `clocks` on flow run 7 |
 | global-route overflow, router markers | none | 0 and 0 (eight passes) | flow run 7 |
-| DRC, LVS, antennas | no violation beyond a stock block's | 0 beyond the 28,128 markers in the 18 rules that stock blocks break; LVS and antennas clean | sign-off `drc`, `lvs`, `antenna` on flow run 7 |
+| DRC, LVS, antennas | no violation beyond a stock block's | 0 beyond the 28,128 markers in the 18 rules that stock blocks break; LVS and antennas clean | sign-off `drc`, `lvs`, `antenna` on flow run 7 and on ECO round 1 |
 | static IR drop per rail | at most 3% | 1.80% and 1.92% on the two rails (worst 13.4 mV); power 63.6 mW at the workload | sign-off `ir` on flow run 7 |
-| setup at SS after ECO, 1.04 GHz | no negative slack | not closed: round 1's 41 threshold swaps took setup from -21.0 to +12.8 ps (flow's extraction), then hold at SS fell to -2.0 ps on three scan paths | ECO round 1 (`runs/eco_round1.rst`), stopped before its detailed route |
-| ECO changes per round | 3% added or resized, 5% moved | round 1 before routing: 3 added and 41 resized (0.07%), 0 moved | ECO round 1 |
+| setup at SS after ECO, 1.04 GHz (0.962 ns) | no negative slack | +12.8 ps; hold +2.1 ps at the worst corner; power 64.9 mW, IR drop passes | sign-off run on ECO round 1 over flow run 7 (`runs/signoff_eco_run7.txt`) |
+| ECO changes per round | 3% added or resized, 5% moved | 59 threshold swaps (0.09%), none added, none moved, no net routed again | ECO round 1 summary (`runs/eco_round1.rst`) |
 
 ## Status
 
-The block is not signed off. The whole sign-off run on the database of flow run 7
-(`runs/signoff_run7.txt`) gives SIGNOFF FAIL. On the layout it fails only two checks:
-`clocks` (2 of 11,859 register clock pins at 61.4 ps of slew at TT, against 60 ps) and
-`rtl` (969 registers whose next-state functions differ from the RTL's, though `equiv`
-proves the final netlist equal to the synthesised one). `structure` failed in that run
-on the AXI port's constant response and unread address and protection bits, which this
-commit lists under `[[allow]]` with their reason; a run of `structure` alone then
-passes. Setup, hold at every corner and mode, slew, capacitance, port-register skew,
-parasitics, placement, routing, DRC, LVS, antennas, the power grid, IR drop, power,
-equivalence, crossings, gate-level simulation, bench, coverage and mutants pass. The
-other failures in that run are rows of `signoff/pending` under which nothing failed any
-more; this commit removes them. `signoff/pending` holds the open items.
+The block is not signed off. Two checks stand open on the base and on the 1.04 GHz
+revision, and nothing else fails:
+
+- `clocks`: 2 of 11,859 register clock pins at 61.4 ps of slew at TT on flow run 7,
+  against 60 ps. The repair stage now gives the driver of each clock leaf over 68 ps at
+  SS its SLVT twin (both of run 7's leaves among them); run 8 will show whether that
+  holds after routing.
+- `rtl`: 969 registers whose next-state functions differ from the RTL's, although
+  `equiv` proves the final netlist equal to the synthesised one. The causes are read
+  (`runs/rtl_check.rst`): registers that load constant bits, flop names taken from other
+  names of their output nets, and one recoded state machine. A fix of the RTL and of the
+  synthesis script is prepared on the branch `rtl-register-check`, where the check
+  passes on a placed database (no register differs, 47 multiplier bits rest on random
+  runs) and the bench, coverage, mutants and equivalence pass. It needs a rebuild of the
+  block, which did not fit in this session, so main keeps the frozen RTL.
+
+The whole sign-off run on flow run 7 (`runs/signoff_run7.txt`) and on ECO round 1
+(`runs/signoff_eco_run7.txt`) passed setup, hold at every corner and mode, slew,
+capacitance, port-register skew, parasitics, placement, routing, DRC, LVS, antennas,
+the power grid, IR drop, power, equivalence, the freeze of the base (ECO), crossings,
+gate-level simulation, bench, coverage and mutants. `signoff/pending` holds the open
+items.
 
 Closed:
 - the specification, the interface and the review table, with the second review's cases;
@@ -69,36 +77,33 @@ Closed:
   chains stitched by location, a clock tree with balanced leaves, global and detailed
   routing, repair on the routed block's own extraction, threshold swaps, fill, GDS
   streamed by KLayout, and hand-off views
+- the 1.04 GHz revision on run 7's base: one ECO round of 59 threshold swaps, chosen so
+  that no hold path falls under 1 ps, made on a copy of the base with every wire kept,
+  and signed off at 0.962 ns except for the base's two open checks
 - on the final netlist of flow run 7: the scan shift through all 16 chains (11,859
   flip-flops), the four-state reset check (11 control outputs known after reset), the
   SLVT share, the floorplan targets, and clock arrivals over all registers. The block
   is one flat level, so no flat-timing script across a hierarchy is needed.
 
 Open:
-- the 1.04 GHz revision. ECO round 1 (`eco/round.tcl` on the base database) met 962 ps
-  setup with 41 threshold swaps, but they left hold at SS 2.0 ps short on three scan
-  paths, and the three hold buffers that repair then placed need a detailed route of the
-  whole block (about 100 minutes on 14 threads), which was not run. So there is no ECO
-  database, no ECO sign-off and no round summary yet.
-- a full `make signoff` in one piece from a clean checkout. Run 7's stages were rebuilt by
-  make from content stamps on the cached build of run 6, and the database is what the
-  committed scripts give, but no run has gone from an empty `build/` to the verdict.
+- a full `make signoff` from an empty `build/`. Flow run 8 started from an empty build on
+  a clean checkout; its first detailed route took 97 minutes on 12 threads and ended
+  with no marker, and its repair stage is routing again (see Known weaknesses).
+- `clocks` and `rtl`, above.
 
-RTL freeze: the RTL is frozen as of commit 2fde395, its last change. No run since has
-called for an RTL change. A later RTL change needs a reason from a report, a review or a
-failing test.
-
+RTL freeze: the RTL is frozen as of commit 2fde395, its last change. The `rtl` check's
+report now calls for a change (constant register bits), which waits for a rebuild of
+the block. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Known weaknesses
 
-- Partial rerouting on this block stopped the detailed router with DRT-1231 (a pin with
-  no access point) three times, so the repair stage routes every signal net again from
-  its guides, which takes as long as the first detailed route (100 minutes on 14
-  threads). Any ECO round that adds or moves a cell costs the same.
-- Slew repair on the routed block made one repeater of a hold cell (`HB1xp67`), since the
-  hold cells are freed for hold repair and are buffers to the resizer. The threshold-swap
-  stage recovered that path (+17.0 ps on the flow's extraction), but slew repair should
-  not use hold cells.
+- Routing only the nets that the repair stage changed has not worked on this block. In
+  flow run 7 the router stopped on DRT-1231 (a pin with no access point); in run 8, with
+  36 changed nets, it did not converge (1,290 markers after three passes, 525 M1 and 752
+  M2 spacing in every pass). So any change after routing that adds a cell costs a
+  detailed route of every signal net (about 100 minutes). The ECO rounds avoid it by
+  closing timing with threshold swaps alone; the global-route margins keep the repair
+  stage's additions small.
 - The clash of net and instance names comes from the clock tree stage's leaf balancing,
   and is mended two stages later by renaming the nets (`flow/route_extract.tcl`); it
   belongs where the names arise.
@@ -106,8 +111,8 @@ failing test.
   it now takes the wider of 5% of the period and 30 ps (50 ps at 1.00 GHz), as sign-off
   reads the same rule for this kit. Against 30 ps, run 7's worst port register (30.4 ps
   at SS) would fail by 0.4 ps.
-- The threshold swaps of ECO round 1 made hold worse on scan paths; the round script
-  does not yet weigh hold when it chooses swaps.
+- ECO swaps keep 1 ps of hold on the flow's extraction, and sign-off read the same
+  +2.1 ps on round 1; a round with less hold margin would rely on that agreement.
 - Mutant 109 (the packer's one-cycle wait after withdrawing a port request) survives. It
   shows at the pins only as a batch leaving a cycle sooner, which the specification leaves
   free, so no test from the specification can catch it. The wait itself has no effect,
@@ -141,15 +146,15 @@ in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 | `make place` | synthesis, floorplan, power grid, scan and placement under `build/tess_out/` |
 | `make route` | the clock tree, global and detailed routing, repair on the routed block and threshold swaps (`build/tess_out/6_5_route_swap.odb`) |
 | `make finish` | fill, the final database, DEF, netlist, parasitics, GDS and layout picture |
-| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run, the project's own checks on the final netlist and the ECO rounds; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run, the project's own checks on the final netlist, and the ECO rounds with their sign-off run; `RECORD=1` writes the runs' figures to `runs/signoff.csv` |
 | `make eco` | the timing ECO rounds of the 1.04 GHz revision on the routed base |
 | `python3 model/make_cases.py` | writes the test cases in `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder; every result rebuilds from the checkout. Stages
-run on 8 threads (`THREADS`), and the detailed router of the repair stage and of ECO
-rounds on 14 (`ROUTE_THREADS`); results repeat only at the same counts. From an empty
-`build/`, the stages to the final database take about four and a half hours, two thirds
-of it in the two detailed routes.
+run on 8 threads (`THREADS`), and the detailed routers on 12 (`ROUTE_THREADS`); results
+repeat only at the same counts. From an empty `build/`, the stages to the final database
+take about four and a half hours, most of it in the two detailed routes, and the base's
+sign-off and the ECO rounds with their sign-off run side by side after that.
 
 ## Documents
 
