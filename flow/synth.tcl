@@ -33,13 +33,21 @@ if {$::env(LANES) ne ""} {
 read_slang --top $top {*}$parameters --ignore-assertions {*}[dict get $design files]
 hierarchy -check -top $top
 
+# Each register's own output wire is marked, so that opt_clean keeps that name when the
+# net has others (a lane input fed straight from a walker register, say) and the flop is
+# named after the RTL register.
+setattr -set rtl_register 1 t:*ff* {%co:+[Q]} w:* %i
+
 # Generic synthesis
 # Adders get a Kogge-Stone carry tree and multipliers Booth encoding, since the default
-# ripple carry cannot close the scan carry loop in one cycle.
-synth -flatten -top $top -noabc -booth -extra-map +/choices/kogge-stone.v
+# ripple carry cannot close the scan carry loop in one cycle. State machines keep their
+# RTL encoding, because the bits of a recoded one take the names of other signals that
+# equal them.
+synth -flatten -nofsm -top $top -noabc -booth -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # Flop names follow the RTL registers so that equivalence matches them by name.
+# splitnets drops the register marker, so it runs after opt_clean has chosen the names.
 splitnets
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
