@@ -547,16 +547,15 @@ module tess_walker
 
   // Strip decision. We keep D, D - 2(b-1) and D + 2(a-1) in registers, so both
   // step decisions come straight from sign bits, and all three move by the same
-  // step in one adder each.
-  logic [9:0] decision;
-  logic [9:0] decision_after_a;
-  logic [9:0] decision_after_b;
-  logic [9:0] minus_two_b;
-  logic [9:0] minus_four_b;
-  logic [9:0] plus_two_a;
-  logic [9:0] plus_four_a;
-  logic [9:0] balance;
-  logic [9:0] decision_step;
+  // step in one adder each. Every step is even, so bit 0 never carries and no
+  // register keeps it, and each step constant keeps only the bits it can set.
+  logic [9:1] decision;
+  logic [9:1] decision_after_a;
+  logic [9:1] decision_after_b;
+  logic [9:1] minus_two_b;
+  logic [7:1] plus_two_a;
+  logic [9:1] balance;
+  logic [9:1] decision_step;
 
   logic a_some;
   logic a_two;
@@ -797,24 +796,22 @@ module tess_walker
   always_comb begin
     case ({a_steps, b_steps})
       4'b01_00: decision_step = minus_two_b;
-      4'b00_01: decision_step = plus_two_a;
-      4'b10_00: decision_step = minus_four_b;
+      4'b00_01: decision_step = 9'(plus_two_a);
+      4'b10_00: decision_step = {minus_two_b[8:1], 1'b0};
       4'b01_01: decision_step = balance;
-      4'b00_10: decision_step = plus_four_a;
-      default: decision_step = 10'd0;
+      4'b00_10: decision_step = {1'b0, plus_two_a, 1'b0};
+      default: decision_step = 9'd0;
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (load_unit) begin
-      decision         <= 10'(plan_row[0].length) - 10'(plan_row[1].length);
-      decision_after_a <= 10'(plan_row[0].length) - 10'({plan_row[1].length, 1'b0}) - 10'(plan_row[1].length);
-      decision_after_b <= 10'({plan_row[0].length, 1'b0}) + 10'(plan_row[0].length) - 10'(plan_row[1].length);
-      minus_two_b      <= -10'({plan_row[1].length, 1'b0});
-      minus_four_b     <= -10'({plan_row[1].length, 2'b00});
-      plus_two_a       <= 10'({plan_row[0].length, 1'b0});
-      plus_four_a      <= 10'({plan_row[0].length, 2'b00});
-      balance          <= 10'({plan_row[0].length, 1'b0}) - 10'({plan_row[1].length, 1'b0});
+      decision         <= 9'((10'(plan_row[0].length) - 10'(plan_row[1].length)) >> 1);
+      decision_after_a <= 9'((10'(plan_row[0].length) - 10'({plan_row[1].length, 1'b0}) - 10'(plan_row[1].length)) >> 1);
+      decision_after_b <= 9'((10'({plan_row[0].length, 1'b0}) + 10'(plan_row[0].length) - 10'(plan_row[1].length)) >> 1);
+      minus_two_b      <= -9'(plan_row[1].length);
+      plus_two_a       <= plan_row[0].length;
+      balance          <= 9'(plan_row[0].length) - 9'(plan_row[1].length);
     end else if (go && !unit_tile) begin
       decision         <= decision + decision_step;
       decision_after_a <= decision_after_a + decision_step;
