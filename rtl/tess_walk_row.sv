@@ -1,7 +1,11 @@
 // One row of a strip: its current point and the next two, the last one maybe a corner
 module tess_walk_row
   import tess_pipe_pkg::*;
-(
+#(
+  // index delta bits and point bits that the row's units can set
+  parameter int     INDEX_DELTA_BITS = 13,
+  parameter point_t POINT_BITS       = '1
+) (
   input  logic clk,
   input  logic scan_en,
   input  logic rst,
@@ -31,7 +35,8 @@ module tess_walk_row
   logic        has_corner;
   logic [2:0]  x_delta;
   logic [1:0]  y_delta;
-  logic [12:0] index_delta;
+  logic [INDEX_DELTA_BITS-1:0] index_delta;
+  logic [12:0] index_step;
 
   always_comb begin
     current        = shape;
@@ -47,17 +52,18 @@ module tess_walk_row
 
   assign x_delta_wide = {{5{x_delta[2]}}, x_delta};
   assign y_delta_wide = {{6{y_delta[1]}}, y_delta};
+  assign index_step   = 13'(index_delta);
 
   always_comb begin
     ahead[0]        = current;
     ahead[1]        = current;
     ahead[1].x_step = current.x_step + x_delta_wide;
     ahead[1].y_step = current.y_step + y_delta_wide;
-    ahead[1].index  = current.index + index_delta;
+    ahead[1].index  = current.index + index_step;
     ahead[2]        = current;
     ahead[2].x_step = current.x_step + {x_delta_wide[6:0], 1'b0};
     ahead[2].y_step = current.y_step + {y_delta_wide[6:0], 1'b0};
-    ahead[2].index  = current.index + {index_delta[11:0], 1'b0};
+    ahead[2].index  = current.index + {index_step[11:0], 1'b0};
   end
 
   always_comb begin
@@ -78,12 +84,30 @@ module tess_walk_row
   );
 
   always_ff @(posedge row_clk) begin
-    shape       <= load_start;
-    corner      <= load_corner;
     has_corner  <= load_has_corner;
     x_delta     <= load_x_delta;
     y_delta     <= load_y_delta;
-    index_delta <= load_index_delta;
+    index_delta <= INDEX_DELTA_BITS'(load_index_delta);
+  end
+
+  // A point bit that no unit of the row sets is tied to zero rather than stored,
+  // so that every RTL register keeps a flop in the netlist.
+  for (genvar b = 0; b < $bits(point_t); b++) begin : g_point_bit
+    if (POINT_BITS[b]) begin : g_stored
+      logic shape_bit;
+      logic corner_bit;
+
+      always_ff @(posedge row_clk) begin
+        shape_bit  <= load_start[b];
+        corner_bit <= load_corner[b];
+      end
+
+      assign shape[b]  = shape_bit;
+      assign corner[b] = corner_bit;
+    end else begin : g_tied
+      assign shape[b]  = 1'b0;
+      assign corner[b] = 1'b0;
+    end
   end
 
   // Flags for 0, 1 and 2 points left are set a cycle ahead, from compares of the

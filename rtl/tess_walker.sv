@@ -525,8 +525,27 @@ module tess_walker
   logic [1:0][2:0]   row_left_is;
   logic [1:0][1:0]   row_advance;
 
+  // Point bits each row can set. Steps are at most 64. Row 1 never sets an edge
+  // code, and its only corners are ring corners, whose steps are even.
+  function automatic point_t point_bits(input int r);
+    point_t bits;
+    bits           = '1;
+    bits.x_step[7] = 1'b0;
+    bits.y_step[7] = 1'b0;
+    if (r == 1) begin
+      bits.x_step[0] = 1'b0;
+      bits.y_step[0] = 1'b0;
+      bits.edge_code = 3'd0;
+    end
+    return bits;
+  endfunction
+
+  // Row 0 steps its index by 0 or 1 only.
   for (genvar r = 0; r < 2; r++) begin : g_row
-    tess_walk_row u_row (
+    tess_walk_row #(
+      .INDEX_DELTA_BITS((r == 0) ? 1 : 13),
+      .POINT_BITS      (point_bits(r))
+    ) u_row (
       .clk             (clk),
       .scan_en         (scan_en),
       .rst             (rst),
@@ -617,7 +636,7 @@ module tess_walker
   logic [7:0]  tile_x;
   logic [7:0]  tile_y;
   logic [12:0] tile_index;
-  logic [7:0]  tile_x_origin;
+  logic [6:0]  tile_x_origin;
   logic [3:0]  tile_column;
   logic [4:0]  tile_row;
   logic [3:0]  tile_last_column;
@@ -649,17 +668,17 @@ module tess_walker
     tile_point[1]           = tile_point[0];
     tile_point[2]           = tile_point[0];
     if (column_last) begin
-      tile_point[1].x_step = tile_x_origin;
+      tile_point[1].x_step = 8'(tile_x_origin);
       tile_point[1].y_step = tile_y + 8'd1;
       tile_point[1].index  = tile_index + 13'(tile_jump);
-      tile_point[2].x_step = tile_x_origin + 8'd1;
+      tile_point[2].x_step = 8'(tile_x_origin) + 8'd1;
       tile_point[2].y_step = tile_y + 8'd1;
       tile_point[2].index  = tile_index + 13'(tile_jump) + 13'd1;
     end else begin
       tile_point[1].x_step = tile_x + 8'd1;
       tile_point[1].index  = tile_index + 13'd1;
       if (column_next_last) begin
-        tile_point[2].x_step = tile_x_origin;
+        tile_point[2].x_step = 8'(tile_x_origin);
         tile_point[2].y_step = tile_y + 8'd1;
         tile_point[2].index  = tile_index + 13'(tile_jump) + 13'd1;
       end else begin
@@ -835,7 +854,7 @@ module tess_walker
       tile_x           <= plan_row[0].start.x_step;
       tile_y           <= plan_row[0].start.y_step;
       tile_index       <= plan_row[0].start.index;
-      tile_x_origin    <= plan_row[0].start.x_step;
+      tile_x_origin    <= plan_row[0].start.x_step[6:0];
       tile_column      <= 4'd0;
       tile_row         <= 5'd0;
       tile_last_column <= plan_columns - 4'd1;
