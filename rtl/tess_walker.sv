@@ -65,8 +65,8 @@ module tess_walker
   logic             triangle;
   logic [3:0][6:0]  edge_factor;
   logic [1:0][6:0]  inside_factor;
-  logic [3:0][12:0] edge_base;
-  logic [12:0]      edge_sum;
+  logic [3:0][7:0]  edge_base;
+  logic [8:0]       edge_sum;
   logic [5:0]       width;
   logic [5:0]       height;
   logic [7:0]       thrice;
@@ -85,13 +85,13 @@ module tess_walker
     .gated_clk   (patch_clk)
   );
 
+  // Factors are at most 64, so three edges sum to eight bits and four to nine.
   always_ff @(posedge patch_clk) begin
     patch         <= job;
-    edge_base[1]  <= 13'(job.edge0);
-    edge_base[2]  <= 13'(job.edge0) + 13'(job.edge1);
-    edge_base[3]  <= 13'(job.edge0) + 13'(job.edge1) + 13'(job.edge2);
-    edge_sum      <= 13'(job.edge0) + 13'(job.edge1) + 13'(job.edge2)
-                     + (job.domain ? 13'd0 : 13'(job.edge3));
+    edge_base[2]  <= 8'(job.edge0) + 8'(job.edge1);
+    edge_base[3]  <= 8'(job.edge0) + 8'(job.edge1) + 8'(job.edge2);
+    edge_sum      <= 9'(job.edge0) + 9'(job.edge1) + 9'(job.edge2)
+                     + (job.domain ? 9'd0 : 9'(job.edge3));
     width         <= 6'(job.inside0 - 7'd1);
     height        <= 6'(job.inside1 - 7'd1);
     thrice        <= 8'(job.inside0) + 8'({job.inside0, 1'b0});
@@ -109,7 +109,8 @@ module tess_walker
   assign edge_factor[3]   = patch.edge3;
   assign inside_factor[0] = patch.inside0;
   assign inside_factor[1] = patch.inside1;
-  assign edge_base[0]     = 13'd0;
+  assign edge_base[0]     = 8'd0;
+  assign edge_base[1]     = 8'(patch.edge0);
 
   // tile size, worked out during the transition strips
   logic        shape_start;
@@ -194,7 +195,7 @@ module tess_walker
           end
           next_tile_x    = 6'd1;
           next_tile_y    = 6'd1;
-          next_tile_base = edge_sum;
+          next_tile_base = 13'(edge_sum);
         end else begin
           next_side       = 2'd0;
           next_inner_base = plan_ring_base + 13'(plan_ring_side) + 13'({plan_ring_side, 1'b0});
@@ -289,7 +290,7 @@ module tess_walker
     p.triangle  = triangle;
     p.x_steps   = factor;
     p.y_steps   = factor;
-    p.index     = edge_base[side];
+    p.index     = 13'(edge_base[side]);
     p.edge_code = 3'(side) + 3'd1;
     if (triangle) begin
       p.rotation = side;
@@ -332,7 +333,7 @@ module tess_walker
       2'd0: begin
         row.start.x_step = 8'd1;
         row.start.y_step = 8'd1;
-        row.start.index  = edge_sum;
+        row.start.index  = 13'(edge_sum);
         row.x_delta      = 3'd1;
         row.index_delta  = 13'd1;
         row.length       = 7'(width - 6'd1);
@@ -340,7 +341,7 @@ module tess_walker
       2'd1: begin
         row.start.x_step = 8'(width);
         row.start.y_step = 8'd1;
-        row.start.index  = edge_sum + 13'(width) - 13'd1;
+        row.start.index  = 13'(edge_sum) + 13'(width) - 13'd1;
         row.y_delta      = 2'd1;
         row.index_delta  = 13'(width);
         row.length       = 7'(height - 6'd1);
