@@ -52,11 +52,11 @@ module tess_dispatch
   // later from this register so that the macro pins come straight from flops. A read of
   // that slot cannot start before the write, since it needs the same offset bank.
 
-  logic        write_valid;
-  logic [8:0]  write_slot;
-  logic [63:0] write_factor;
-  logic [63:0] write_offset;
-  logic        write_clk;
+  logic         write_valid;
+  logic [8:0]   write_slot;
+  factor_word_t write_factor;
+  logic [63:0]  write_offset;
+  logic         write_clk;
 
   tess_clock_gate u_write_gate (
     .clk         (clk),
@@ -68,7 +68,7 @@ module tess_dispatch
 
   always_ff @(posedge write_clk) begin
     write_slot   <= head_slot[8:0];
-    write_factor <= {11'd0, head_word};
+    write_factor <= head_word;
     write_offset <= {head_primitive_offset, head_vertex_offset};
   end
 
@@ -139,7 +139,7 @@ module tess_dispatch
     assign offset_addr[b]   = offset_write[b] ? write_slot[8:1] : dispatch_slot[8:1];
   end
 
-  assign factor_wdata = write_factor;
+  assign factor_wdata = 64'(write_factor);
   assign offset_wdata = write_offset;
 
   // Stage register
