@@ -56,12 +56,42 @@ equals ``ring_b_short`` and took that name. ``synth -nofsm`` keeps the RTL's enc
 The multiplier products (``s2_product``, ``stage2_product``) and ``stage2_edge_sum`` are
 undecided by proof and rest on the check's random runs, as its notes say.
 
+Fix
+---
+
+Synthesis now marks each register's own output wire before ``synth`` and runs it with
+``-nofsm``. The RTL no longer stores the constant bits. The walker's strip constants keep
+only the bits that can be set, and the four-step values are the two-step ones shifted, so
+they have no register of their own. The rows take per-row parameters for the index-delta
+and point bits that their units set. The edge bases and edge sum are as wide as factors
+up to 64 need, the tile origin drops step bit 7, and dispatch's eviction register holds
+the 53-bit factor word.
+
+All 12 bench runs passed on the changed RTL, coverage passed, and the bench caught 27 of
+30 mutants and 18 of 20 in control logic. The block was synthesised and placed, and
+the check was run on the placed database. The floorplan database can't be used, because
+its scan flops keep unconnected scan enables until placement stitches the chains, and the
+check then finds every register different.
+
+==============================  ==================  ==================
+figure                          run 7, final        fix, placed
+==============================  ==================  ==================
+registers that differ           590                 0
+registers unmatched             379                 0
+compare points left undecided   88                  47
+``rtl``                         FAIL                PASS
+``equiv``                       PASS                PASS
+synthesised flops               11,836              11,851
+==============================  ==================  ==================
+
+The 47 undecided points are the lane multipliers' ``s2_product`` bits, which rest on the
+check's random runs. Yosys still ties two kinds of flop to a constant, and the check
+accepts both: ``patch_first`` in the slot-1 tags of the walker and lane 2, which nothing
+reads, and bit 63 of the packer's index word, since a triple leaves bit 15 of its word
+clear.
+
 Status
 ------
 
-Open. The naming and recoding causes have a synthesis fix that was tried in a trial
-synthesis only. The constant bits need an RTL change, so that no register stores a bit
-that never changes; no Yosys option keeps ``opt_dff`` from removing them short of
-``keep`` on flops that do nothing. Neither change was made in this session, because each
-needs a rebuild of the block from synthesis and the RTL change needs the bench, coverage
-and mutants again. The check was not run on the trial netlist.
+Fixed on a placed database. The routed database must be rebuilt from this RTL, and the
+check run again on it.
