@@ -65,8 +65,8 @@ module tess_walker
   logic             triangle;
   logic [3:0][6:0]  edge_factor;
   logic [1:0][6:0]  inside_factor;
-  logic [3:0][12:0] edge_base;
-  logic [12:0]      edge_sum;
+  logic [3:0][7:0]  edge_base;
+  logic [8:0]       edge_sum;
   logic [5:0]       width;
   logic [5:0]       height;
   logic [7:0]       thrice;
@@ -85,13 +85,13 @@ module tess_walker
     .gated_clk   (patch_clk)
   );
 
+  // Factors are at most 64, so three edges sum to eight bits and four to nine.
   always_ff @(posedge patch_clk) begin
     patch         <= job;
-    edge_base[1]  <= 13'(job.edge0);
-    edge_base[2]  <= 13'(job.edge0) + 13'(job.edge1);
-    edge_base[3]  <= 13'(job.edge0) + 13'(job.edge1) + 13'(job.edge2);
-    edge_sum      <= 13'(job.edge0) + 13'(job.edge1) + 13'(job.edge2)
-                     + (job.domain ? 13'd0 : 13'(job.edge3));
+    edge_base[2]  <= 8'(job.edge0) + 8'(job.edge1);
+    edge_base[3]  <= 8'(job.edge0) + 8'(job.edge1) + 8'(job.edge2);
+    edge_sum      <= 9'(job.edge0) + 9'(job.edge1) + 9'(job.edge2)
+                     + (job.domain ? 9'd0 : 9'(job.edge3));
     width         <= 6'(job.inside0 - 7'd1);
     height        <= 6'(job.inside1 - 7'd1);
     thrice        <= 8'(job.inside0) + 8'({job.inside0, 1'b0});
@@ -109,7 +109,8 @@ module tess_walker
   assign edge_factor[3]   = patch.edge3;
   assign inside_factor[0] = patch.inside0;
   assign inside_factor[1] = patch.inside1;
-  assign edge_base[0]     = 13'd0;
+  assign edge_base[0]     = 8'd0;
+  assign edge_base[1]     = 8'(patch.edge0);
 
   // tile size, worked out during the transition strips
   logic        shape_start;
@@ -194,7 +195,7 @@ module tess_walker
           end
           next_tile_x    = 6'd1;
           next_tile_y    = 6'd1;
-          next_tile_base = edge_sum;
+          next_tile_base = 13'(edge_sum);
         end else begin
           next_side       = 2'd0;
           next_inner_base = plan_ring_base + 13'(plan_ring_side) + 13'({plan_ring_side, 1'b0});
@@ -289,7 +290,7 @@ module tess_walker
     p.triangle  = triangle;
     p.x_steps   = factor;
     p.y_steps   = factor;
-    p.index     = edge_base[side];
+    p.index     = 13'(edge_base[side]);
     p.edge_code = 3'(side) + 3'd1;
     if (triangle) begin
       p.rotation = side;
@@ -332,7 +333,7 @@ module tess_walker
       2'd0: begin
         row.start.x_step = 8'd1;
         row.start.y_step = 8'd1;
-        row.start.index  = edge_sum;
+        row.start.index  = 13'(edge_sum);
         row.x_delta      = 3'd1;
         row.index_delta  = 13'd1;
         row.length       = 7'(width - 6'd1);
@@ -340,7 +341,7 @@ module tess_walker
       2'd1: begin
         row.start.x_step = 8'(width);
         row.start.y_step = 8'd1;
-        row.start.index  = edge_sum + 13'(width) - 13'd1;
+        row.start.index  = 13'(edge_sum) + 13'(width) - 13'd1;
         row.y_delta      = 2'd1;
         row.index_delta  = 13'(width);
         row.length       = 7'(height - 6'd1);
@@ -525,8 +526,27 @@ module tess_walker
   logic [1:0][2:0]   row_left_is;
   logic [1:0][1:0]   row_advance;
 
+  // Point bits each row can set. Steps are at most 64. Row 1 never sets an edge
+  // code, and its only corners are ring corners, whose steps are even.
+  function automatic point_t point_bits(input int r);
+    point_t bits;
+    bits           = '1;
+    bits.x_step[7] = 1'b0;
+    bits.y_step[7] = 1'b0;
+    if (r == 1) begin
+      bits.x_step[0] = 1'b0;
+      bits.y_step[0] = 1'b0;
+      bits.edge_code = 3'd0;
+    end
+    return bits;
+  endfunction
+
+  // Row 0 steps its index by 0 or 1 only.
   for (genvar r = 0; r < 2; r++) begin : g_row
-    tess_walk_row u_row (
+    tess_walk_row #(
+      .INDEX_DELTA_BITS((r == 0) ? 1 : 13),
+      .POINT_BITS      (point_bits(r))
+    ) u_row (
       .clk             (clk),
       .scan_en         (scan_en),
       .rst             (rst),
@@ -547,16 +567,15 @@ module tess_walker
 
   // Strip decision. We keep D, D - 2(b-1) and D + 2(a-1) in registers, so both
   // step decisions come straight from sign bits, and all three move by the same
-  // step in one adder each.
-  logic [9:0] decision;
-  logic [9:0] decision_after_a;
-  logic [9:0] decision_after_b;
-  logic [9:0] minus_two_b;
-  logic [9:0] minus_four_b;
-  logic [9:0] plus_two_a;
-  logic [9:0] plus_four_a;
-  logic [9:0] balance;
-  logic [9:0] decision_step;
+  // step in one adder each. Every step is even, so bit 0 never carries and no
+  // register keeps it, and each step constant keeps only the bits it can set.
+  logic [9:1] decision;
+  logic [9:1] decision_after_a;
+  logic [9:1] decision_after_b;
+  logic [9:1] minus_two_b;
+  logic [7:1] plus_two_a;
+  logic [9:1] balance;
+  logic [9:1] decision_step;
 
   logic a_some;
   logic a_two;
@@ -618,7 +637,7 @@ module tess_walker
   logic [7:0]  tile_x;
   logic [7:0]  tile_y;
   logic [12:0] tile_index;
-  logic [7:0]  tile_x_origin;
+  logic [6:0]  tile_x_origin;
   logic [3:0]  tile_column;
   logic [4:0]  tile_row;
   logic [3:0]  tile_last_column;
@@ -650,17 +669,17 @@ module tess_walker
     tile_point[1]           = tile_point[0];
     tile_point[2]           = tile_point[0];
     if (column_last) begin
-      tile_point[1].x_step = tile_x_origin;
+      tile_point[1].x_step = 8'(tile_x_origin);
       tile_point[1].y_step = tile_y + 8'd1;
       tile_point[1].index  = tile_index + 13'(tile_jump);
-      tile_point[2].x_step = tile_x_origin + 8'd1;
+      tile_point[2].x_step = 8'(tile_x_origin) + 8'd1;
       tile_point[2].y_step = tile_y + 8'd1;
       tile_point[2].index  = tile_index + 13'(tile_jump) + 13'd1;
     end else begin
       tile_point[1].x_step = tile_x + 8'd1;
       tile_point[1].index  = tile_index + 13'd1;
       if (column_next_last) begin
-        tile_point[2].x_step = tile_x_origin;
+        tile_point[2].x_step = 8'(tile_x_origin);
         tile_point[2].y_step = tile_y + 8'd1;
         tile_point[2].index  = tile_index + 13'(tile_jump) + 13'd1;
       end else begin
@@ -797,24 +816,22 @@ module tess_walker
   always_comb begin
     case ({a_steps, b_steps})
       4'b01_00: decision_step = minus_two_b;
-      4'b00_01: decision_step = plus_two_a;
-      4'b10_00: decision_step = minus_four_b;
+      4'b00_01: decision_step = 9'(plus_two_a);
+      4'b10_00: decision_step = {minus_two_b[8:1], 1'b0};
       4'b01_01: decision_step = balance;
-      4'b00_10: decision_step = plus_four_a;
-      default: decision_step = 10'd0;
+      4'b00_10: decision_step = {1'b0, plus_two_a, 1'b0};
+      default: decision_step = 9'd0;
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (load_unit) begin
-      decision         <= 10'(plan_row[0].length) - 10'(plan_row[1].length);
-      decision_after_a <= 10'(plan_row[0].length) - 10'({plan_row[1].length, 1'b0}) - 10'(plan_row[1].length);
-      decision_after_b <= 10'({plan_row[0].length, 1'b0}) + 10'(plan_row[0].length) - 10'(plan_row[1].length);
-      minus_two_b      <= -10'({plan_row[1].length, 1'b0});
-      minus_four_b     <= -10'({plan_row[1].length, 2'b00});
-      plus_two_a       <= 10'({plan_row[0].length, 1'b0});
-      plus_four_a      <= 10'({plan_row[0].length, 2'b00});
-      balance          <= 10'({plan_row[0].length, 1'b0}) - 10'({plan_row[1].length, 1'b0});
+      decision         <= 9'((10'(plan_row[0].length) - 10'(plan_row[1].length)) >> 1);
+      decision_after_a <= 9'((10'(plan_row[0].length) - 10'({plan_row[1].length, 1'b0}) - 10'(plan_row[1].length)) >> 1);
+      decision_after_b <= 9'((10'({plan_row[0].length, 1'b0}) + 10'(plan_row[0].length) - 10'(plan_row[1].length)) >> 1);
+      minus_two_b      <= -9'(plan_row[1].length);
+      plus_two_a       <= plan_row[0].length;
+      balance          <= 9'(plan_row[0].length) - 9'(plan_row[1].length);
     end else if (go && !unit_tile) begin
       decision         <= decision + decision_step;
       decision_after_a <= decision_after_a + decision_step;
@@ -838,7 +855,7 @@ module tess_walker
       tile_x           <= plan_row[0].start.x_step;
       tile_y           <= plan_row[0].start.y_step;
       tile_index       <= plan_row[0].start.index;
-      tile_x_origin    <= plan_row[0].start.x_step;
+      tile_x_origin    <= plan_row[0].start.x_step[6:0];
       tile_column      <= 4'd0;
       tile_row         <= 5'd0;
       tile_last_column <= plan_columns - 4'd1;
