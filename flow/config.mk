@@ -4,7 +4,7 @@
 THREADS ?= 8
 # The detailed router of the repair stage and the ECO rounds runs alone on the machine,
 # on more threads.
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 
 # Synthesis
 # LANES overrides the top's lane count (3 or 4); left empty, the RTL default holds.
