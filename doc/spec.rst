@@ -396,8 +396,8 @@ The south edge carries 782 pins (258 patch, 4 x 131 batch). Over the 237.6 um ed
 is 0.30 um a pin on M5, about six of its 48 nm tracks, which leaves room to escape each
 pin upward or along the edge.
 
-The plan assumed 48,000 cells and 10,000 flip-flops. The RTL has 11,859 flip-flops, so
-each of the 16 scan chains holds about 741 of them rather than 700.
+The plan assumed 48,000 cells and 10,000 flip-flops. The RTL has 11,851 flip-flops, so
+each of the 16 scan chains holds 740 or 741 of them rather than 700.
 
 Placement
 ~~~~~~~~~
