@@ -43,83 +43,13 @@ proc reroute::destroy_wires {block names} {
   return $destroyed
 }
 
-# Signal nets whose global-route guides cross a box around any of the given cells, the
-# box being the cell grown by margin (database units) on each side. Their wires are
-# destroyed with those of the changed nets, so that the router finds the space around a
-# new cell free: when only the changed nets were routed again, the kept wires of their
-# neighbours held the pins' access points (flow run 7) or the markers stood still from
-# pass to pass (flow run 8).
-proc reroute::region_nets {block insts margin} {
-  set bin 5000
-  set boxes {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set bins {}
-  set index 0
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-        dict lappend bins $bx,$by $index
-      }
-    }
-    incr index
-  }
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set hit 0
-    foreach guide [$net getGuides] {
-      set rect [$guide getBox]
-      set gx0 [$rect xMin]; set gy0 [$rect yMin]; set gx1 [$rect xMax]; set gy1 [$rect yMax]
-      for {set bx [expr {$gx0 / $bin}]} {$bx <= $gx1 / $bin && !$hit} {incr bx} {
-        for {set by [expr {$gy0 / $bin}]} {$by <= $gy1 / $bin && !$hit} {incr by} {
-          if {![dict exists $bins $bx,$by]} {
-            continue
-          }
-          foreach i [dict get $bins $bx,$by] {
-            lassign [lindex $boxes $i] x0 y0 x1 y1
-            if {$gx0 <= $x1 && $gx1 >= $x0 && $gy0 <= $y1 && $gy1 >= $y0} {
-              set hit 1
-              break
-            }
-          }
-        }
-      }
-      if {$hit} {
-        break
-      }
-    }
-    if {$hit} {
-      lappend found [$net getName]
-    }
-  }
-  return $found
-}
-
-# Markers in a report that the detailed router wrote with -output_drc
-proc reroute::marker_count {report} {
-  if {![file exists $report]} {
-    error "no router report $report"
-  }
-  set channel [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
 # Detailed route; on DRT-1231 the named pin's net loses its wire and the router runs
 # again. The message text is read from this session's log, since the Tcl error carries
 # only the message's number.
-proc reroute::detailed_route {block log drc_report {end_iter 64}} {
+proc reroute::detailed_route {block log drc_report} {
   variable attempts
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    if {![catch {::detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]} {
+    if {![catch {::detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
       return $attempt
     }
     flush stdout

@@ -1,6 +1,5 @@
 # Repair on the extracted parasitics of the routed block: late port-register clocks, clock
-# pin slew, slew and hold, then routing of the changed nets and those around them, or of
-# every signal net where that leaves markers
+# pin slew, slew and hold, then routing of every signal net again
 source flow/setup.tcl
 source flow/reroute.tcl
 source flow/port_registers.tcl
@@ -201,7 +200,6 @@ set added 0
 set resized 0
 set moved 0
 set changed_nets {}
-set touched_insts {}
 dict for {name now} [masters $block] {
   set touched 0
   if {![dict exists $before $name]} {
@@ -221,7 +219,6 @@ dict for {name now} [masters $block] {
     }
   }
   if {$touched} {
-    lappend touched_insts [$block findInst $name]
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -234,55 +231,24 @@ set changed_nets [dict keys $changed_nets]
 puts "repair: $added added, $resized resized (of them [llength [lsort -unique $swapped]] clock cells to SLVT), $moved moved, [llength $changed_nets] nets changed"
 
 # Routing
-# The global router routes the changed nets and writes their guides. Routing only the
-# changed nets again stopped on DRT-1231 in flow run 7 (flow/reroute.tcl), and in flow
-# run 8, with 36 changed nets, it did not converge: 1,454, 1,457 and 1,290 markers after
-# three passes, 525 of them M1 and 752 M2 spacing in every pass. Routing every signal net
-# again took 100 minutes in run 7 and most of the stage's time since. So the router first
-# takes the changed nets and every signal net whose guides cross a box 1 um around a new,
-# moved or resized cell, with the other wires kept, for three passes, and goes on to its
-# usual last pass if at most 100 markers are left. With markers left after that, or more
-# than 100 after three passes, every signal net loses its wires and is routed again from
-# its guides. Clock
-# nets keep their wires either way, so that the tree's arrivals stay as built.
+# The global router routes the changed nets and writes their guides. Then every signal
+# net loses its wires and is routed again from its guides; the clock nets keep theirs, so
+# that the tree's arrivals stay as built. Routing only the changed nets again stopped on
+# DRT-1231 in flow run 7 (flow/reroute.tcl), and in flow run 8, with 36 changed nets, it
+# did not converge: 1,454, 1,457 and 1,290 markers after three passes, 525 of them M1 and
+# 752 M2 spacing in every pass. Routing every net took 100 minutes in run 7.
 global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rpt
 step_done global_route
-set region_margin [expr {1 * [$block getDbUnitsPerMicron]}]
-set partial_passes 3
 if {![llength $changed_nets]} {
   puts "no net changed, so no wire is routed again"
 } else {
+  set nets [reroute::all_signal_nets $block]
+  puts "signal nets to route again: [llength $nets], wires destroyed: [reroute::destroy_wires $block $nets]"
   # The router runs on more threads than the other stages, fixed as well, since it takes
   # most of the stage's time and nothing else runs beside it.
   set_thread_count $::env(ROUTE_THREADS)
-  set nets [lsort -unique [concat $changed_nets [reroute::region_nets $block $touched_insts $region_margin]]]
-  puts "partial reroute: [llength $nets] signal nets around [llength $touched_insts] cells, wires destroyed: [reroute::destroy_wires $block $nets]"
-  set partial_report $reports/6_4_route_drc_partial.rpt
-  if {[catch {reroute::detailed_route $block $build/logs/6_4_route_repair.log $partial_report $partial_passes} message]} {
-    puts "partial reroute stopped: $message"
-    set markers -1
-  } else {
-    set markers [reroute::marker_count $partial_report]
-  }
-  step_done "partial reroute ($markers markers)"
-  # A few markers left: the router goes on from the wires it has, to its usual last pass.
-  if {$markers > 0 && $markers <= 100} {
-    if {[catch {reroute::detailed_route $block $build/logs/6_4_route_repair.log $partial_report} message]} {
-      puts "partial reroute stopped: $message"
-      set markers -1
-    } else {
-      set markers [reroute::marker_count $partial_report]
-    }
-    step_done "partial reroute, continued ($markers markers)"
-  }
-  if {$markers != 0} {
-    set nets [reroute::all_signal_nets $block]
-    puts "signal nets to route again: [llength $nets], wires destroyed: [reroute::destroy_wires $block $nets]"
-    set attempts [reroute::detailed_route $block $build/logs/6_4_route_repair.log $reports/6_4_route_drc.rpt]
-    step_done "detailed_route (attempt $attempts)"
-  } else {
-    file copy -force $partial_report $reports/6_4_route_drc.rpt
-  }
+  set attempts [reroute::detailed_route $block $build/logs/6_4_route_repair.log $reports/6_4_route_drc.rpt]
+  step_done "detailed_route (attempt $attempts)"
 }
 check_antennas -report_file $reports/6_4_route_antenna.rpt
 reroute::release $clock_cells
