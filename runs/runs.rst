@@ -23,7 +23,17 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 6    3      55,007  11,859  sign-off   +11.9     0         -6.7       --        0      16,030      Repair on the routed block (sign-off of run 6)
 7    3      55,007  11,859  detailed   --        --        --         0         0      --          Repair on the routed block
 7    3      55,007  11,859  sign-off   +17.0     0         +3.0       --        0      16,054      Repair on the routed block
+8    3      55,007  11,859  clock      +18.4     0         +0.3       --        --     --          Flow run 8, stopped in repair (flow_run8.rst)
+8    3      55,007  11,859  global     +4.6      0         +4.9       0         --     --          Flow run 8, stopped in repair (flow_run8.rst)
+8    3      55,007  11,859  detailed   --        --        --         0         0      --          Flow run 8, stopped in repair (flow_run8.rst)
+9    3      55,205  11,851  placement  -21.1     -216.7    -14.2      --        --     14,885      Register fix from an empty build (flow_run9.rst)
+9    3      55,205  11,851  clock      +7.4      0         +0.1       --        --     16,107      Register fix from an empty build (flow_run9.rst)
+9    3      55,205  11,851  global     +1.4      0         -0.2       0         --     --          Register fix from an empty build (flow_run9.rst)
+9    3      55,205  11,851  detailed   --        --        --         0         0      --          Register fix from an empty build (flow_run9.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
+
+Run 9's placement slack is that of the paths from ``test_mode`` to the gated scan outputs,
+which the stages after placement exclude from setup, since ``test_mode`` is static.
 
 ECO rounds of the 1.04 GHz revision have records of their own: ``eco_round1.rst``
 (two trials on run 7's base, the second signed off at 0.962 ns but for the base's clock

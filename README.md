@@ -10,22 +10,24 @@ for 1.00 GHz (launch part) and to be closed at 1.04 GHz by timing ECO (refresh p
 ![routed layout, filler cells left out](runs/final.png)
 
 The picture is the routed database of flow run 7 (filler cells left out, macros in tan,
-scan and signal pins in red).
+scan and signal pins in red), the last run that reached the final database.
 
 ## Targets and results
 
 Figures come from the runs named in the last column. Flow runs are listed in
 [runs/runs.rst](runs/runs.rst), each with a record beside it. Flow run 7 and its
-sign-off run were made from the flow scripts of commit b60d626, and ECO round 1 and its
-sign-off run on that base from the ECO scripts of commit 95a9ab0. The flow scripts have
-changed since (global-route margins, hold cells, clock leaf slew), so `make` now gives
-flow run 8, which is in progress from an empty `build/` (below).
+sign-off run were made from the RTL and flow scripts of commit b60d626, and ECO round 1
+and its sign-off run on that base from the ECO scripts of commit 95a9ab0. Since then the
+RTL and synthesis carry the register fix for the `rtl` check, and the flow scripts have
+changed (global-route margins, hold cells, clock leaf slew), so `make` now gives flow
+run 9, which has reached the extraction of its first detailed route (below). Its
+figures in this table are marked as run 9's.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 | bench `workload`; sign-off goal `quad16_cycles_x_lanes` |
 | latency, acceptance to first staging write | at most 18 cycles | first output beat 21 cycles after acceptance, against 24 (the 18-cycle budget plus the port's read-out) | bench `workload` (`first_beat_cycles`) |
-| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,007 | sign-off `size`, flow run 3 |
+| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205, of them 11,851 flip-flops | synthesis of flow run 9 (run 7: 55,007 and 11,859) |
 | starting utilization, outline | 52%, 2:1, long edge south | 52.0%, core 237.6 x 118.8 um | flow run 3, `make check-floorplan` |
 | scan chains | 16, full scan | 16 of 741 or 742 flip-flops, all shift | `make scan-sim` on the final netlist of flow run 7 |
 | SLVT share of cells | at most 28% | 3.7% (2,430 of 65,230) at 1.00 GHz, 3.66% after the ECO | `scripts/cell_count.py` on flow run 7; ECO round 1 summary |
@@ -34,7 +36,7 @@ flow run 8, which is in progress from an empty `build/` (below).
 | port registers against the mean clock arrival | within 5% of the period (50 ps) | 30.4 ps at SS, 26.0 ps at FF, over all 11,859 registers | `make clock-arrivals` on flow run 7; sign-off `clocks` (30.4 ps) |
 | slew, capacitance, fanout | kit and SDC limits | no pin over | sign-off `electrical` on flow run 7 and on ECO round 1 |
 | clock slew at register pins, TT | at most 60 ps (sign-off's rule for the kit) | 61.4 ps at 2 of 11,859 pins: open | sign-off `clocks` on flow run 7 |
-| global-route overflow, router markers | none | 0 and 0 (eight passes) | flow run 7 |
+| global-route overflow, router markers | none | 0 and 0 (eight passes); run 9: 0 and 0 (seven passes) in its first detailed route | flow runs 7 and 9 |
 | DRC, LVS, antennas | no violation beyond a stock block's | 0 beyond the 28,128 markers in the 18 rules that stock blocks break; LVS and antennas clean | sign-off `drc`, `lvs`, `antenna` on flow run 7 and on ECO round 1 |
 | static IR drop per rail | at most 3% | 1.80% and 1.92% on the two rails (worst 13.4 mV); power 63.6 mW at the workload | sign-off `ir` on flow run 7 |
 | setup at SS after ECO, 1.04 GHz (0.962 ns) | no negative slack | +12.8 ps; hold +2.1 ps at the worst corner; power 64.9 mW, IR drop passes | sign-off run on ECO round 1 over flow run 7 (`runs/signoff_eco_run7.txt`) |
@@ -42,21 +44,20 @@ flow run 8, which is in progress from an empty `build/` (below).
 
 ## Status
 
-The block is not signed off. Two checks stand open on the base and on the 1.04 GHz
-revision, and nothing else fails:
+The block is not signed off. Flow run 7, made from the RTL before the register fix, and
+ECO round 1 on it were signed off but for two checks:
 
 - `clocks`: 2 of 11,859 register clock pins at 61.4 ps of slew at TT on flow run 7,
   against 60 ps. The repair stage now gives the driver of each clock leaf over 68 ps at
-  SS its SLVT twin (both of run 7's leaves among them); run 8 will show whether that
-  holds after routing.
-- `rtl`: 969 registers whose next-state functions differ from the RTL's, although
-  `equiv` proves the final netlist equal to the synthesised one. The causes are read
-  (`runs/rtl_check.rst`): registers that load constant bits, flop names taken from other
-  names of their output nets, and one recoded state machine. A fix of the RTL and of the
-  synthesis script is prepared on the branch `rtl-register-check`, where the check
-  passes on a placed database (no register differs, 47 multiplier bits rest on random
-  runs) and the bench, coverage, mutants and equivalence pass. It needs a rebuild of the
-  block, which did not fit in this session, so main keeps the frozen RTL.
+  SS its SLVT twin; in run 9 it did so for four leaves. No run with it has reached
+  sign-off yet.
+- `rtl`: 969 registers of run 7 whose next-state functions differ from the RTL's,
+  although `equiv` proves the final netlist equal to the synthesised one. The causes
+  (`runs/rtl_check.rst`) were registers that load constant bits, flop names taken from
+  other names of their output nets, and one recoded state machine. The RTL and synthesis
+  fix is in: the check passes on a placed database of it (no register differs, 47
+  multiplier bits rest on random runs), and the bench, coverage, mutants and equivalence
+  pass. No routed database has been built from it yet.
 
 The whole sign-off run on flow run 7 (`runs/signoff_run7.txt`) and on ECO round 1
 (`runs/signoff_eco_run7.txt`) passed setup, hold at every corner and mode, slew,
@@ -65,11 +66,22 @@ the power grid, IR drop, power, equivalence, the freeze of the base (ECO), cross
 gate-level simulation, bench, coverage and mutants. `signoff/pending` holds the open
 items.
 
+Flow run 9 (`runs/flow_run9.rst`) is the first `make signoff` on the fixed RTL, from an
+empty `build/` on a clean checkout. It reached the extraction of its first detailed
+route in 3.5 hours: no overflow, 0 router markers, setup +10.9 ps and hold -3.5 ps on
+the extraction. Its repair stage added 16 cells (3 slew and 13 hold buffers) and moved
+four clock leaf drivers to SLVT; routing every signal net again after that takes about
+as long as the first detailed route (138 minutes on this machine), and did not fit in
+the time that was left. Routing only the nets around the new cells was tried once more
+and failed (DRT-1231 and 1,277 markers that did not clear); the cause is in the record:
+the router's checker finds 739 markers in its own finished wires once they are read
+back from the database, and it does not repair kept wires.
+
 Closed:
 - the specification, the interface and the review table, with the second review's cases;
   each serious finding names the run that covers it
 - the Python reference model, its own checks and the cases it writes
-- the RTL of every unit at three lanes, frozen (below)
+- the RTL of every unit at three lanes, with the register fix, frozen (below)
 - the self-checking testbench: 12 runs, all passing on the RTL and on the netlists;
   coverage 99.9% of lines and 99.8% of branches; mutants 27 of 30 and 18 of 20 in
   control logic
@@ -86,24 +98,32 @@ Closed:
   is one flat level, so no flat-timing script across a hierarchy is needed.
 
 Open:
-- a full `make signoff` from an empty `build/`. Flow run 8 started from an empty build on
-  a clean checkout; its first detailed route took 97 minutes on 12 threads and ended
-  with no marker, and its repair stage is routing again (see Known weaknesses).
-- `clocks` and `rtl`, above.
+- a full `make signoff` from an empty `build/` that reaches the verdict. Run 9 started
+  from one and stands at its repair stage; from an empty build the flow takes about
+  seven hours on this machine, most of it in the two detailed routes.
+- `clocks` and `rtl`, above, until a routed database of the fixed RTL is signed off.
 
-RTL freeze: the RTL is frozen as of commit 2fde395, its last change. The `rtl` check's
-report now calls for a change (constant register bits), which waits for a rebuild of
-the block. A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen as of commit 4237b36, its last change, which main took in
+by commit 97a8313. The changes after the earlier freeze (commit 2fde395) each have their
+reason from the `rtl` check's report (`runs/rtl_check.rst`). A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Known weaknesses
 
 - Routing only the nets that the repair stage changed has not worked on this block. In
   flow run 7 the router stopped on DRT-1231 (a pin with no access point); in run 8, with
   36 changed nets, it did not converge (1,290 markers after three passes, 525 M1 and 752
-  M2 spacing in every pass). So any change after routing that adds a cell costs a
-  detailed route of every signal net (about 100 minutes). The ECO rounds avoid it by
-  closing timing with threshold swaps alone; the global-route margins keep the repair
-  stage's additions small.
+  M2 spacing in every pass); in run 9, with the nets around the 16 new cells, it stopped
+  on DRT-1231 again with 1,277 markers. The router's own checker finds 739 markers in
+  the wires of its finished, 0-marker result once they are read back from the database
+  (run 9), and it does not repair wires that it keeps. So any change after routing that
+  adds a cell costs a detailed route of every signal net (100 minutes in run 7, about
+  140 on the machine of run 9). The ECO rounds avoid it by closing timing with threshold
+  swaps alone; the global-route margins keep the repair stage's additions small, but
+  have not brought them to none (run 9: 16 cells).
+- From an empty `build/` the flow takes about seven hours on the machine of run 9,
+  more than one working session, so a full run relies on the build cache to go on from
+  its last saved stage.
 - The clash of net and instance names comes from the clock tree stage's leaf balancing,
   and is mended two stages later by renaming the nets (`flow/route_extract.tcl`); it
   belongs where the names arise.
@@ -151,10 +171,13 @@ in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 | `python3 model/make_cases.py` | writes the test cases in `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder; every result rebuilds from the checkout. Stages
-run on 8 threads (`THREADS`), and the detailed routers on 12 (`ROUTE_THREADS`); results
+run on 8 threads (`THREADS`), and the detailed routers on 14 (`ROUTE_THREADS`); results
 repeat only at the same counts. From an empty `build/`, the stages to the final database
-take about four and a half hours, most of it in the two detailed routes, and the base's
-sign-off and the ECO rounds with their sign-off run side by side after that.
+took about four and a half hours on the machine of runs 7 and 8 and take about six and a
+half on that of run 9, most of it in the two detailed routes; the base's sign-off and
+the ECO rounds with their sign-off run side by side after that, in about half an hour.
+Each stage saves its database, and `make` goes on from the first stage whose inputs'
+content changed.
 
 ## Documents
 
