@@ -70,3 +70,40 @@ GDS with the kit's deck, found none outside the 18 rules that stock blocks break
 Run 9 was not taken further: with the full reroute the repair stage needs about as long
 as the first detailed route (138 minutes on this machine), which did not fit before this
 record was written. Its stages up to the extraction are kept in the build cache.
+
+Diagnostic sign-off
+-------------------
+
+To see what the rest of the flow and sign-off make of the fixed RTL, a copy of run 9's
+build went on with the repair stage's ``repair_design`` and ``repair_timing -hold`` lines
+taken out, in a work tree of its own, so that no cell was added and no wire was routed
+again; the four clock leaf drivers still took their SLVT twins. Threshold swaps found
+nothing to do, and fill, GDS, views and a whole sign-off run followed (``signoff run
+signoff/tess_out.toml -j 8``, excerpt in ``runs/signoff_run9_diag.txt``). This database
+is not the flow's result and is no release; its figures stand for what the repair stage
+does not change.
+
+- ``rtl`` passes: no register's next state differs from the RTL's. The check failed only
+  on the pending row that still named it.
+- ``clocks`` fails on slew at TT: 16 of 11,851 register clock pins over 60 ps, the worst
+  102.6 ps at ``u_pipes.g_pipe[0].u_packer.patch_primitive_offset[11]_reg/CLK``. Its
+  leaf, ``clknet_3_5__leaf_u_pipes.g_pipe[0].u_packer.patch_clk``, has 10 sinks spread
+  over 34 x 25 um behind a ``BUFx12`` that is already the SLVT twin. Such slew comes
+  from the wire, not the driver, so no threshold swap mends it: the tree stage has to
+  cluster the sinks of such gated branches more tightly. Port-register skew was 25.6 ps
+  and clock skew 92 ps.
+- ``slack`` fails by the repair that was taken out: hold -3.5 ps at FF on 4 endpoints
+  (``u_front.u_dispatch.dispatch_slot[0]_reg/QN`` to ``u_front.u_offset_ram1.u_macro/ce_in``),
+  and setup -0.09 ps at SS on 2 endpoints (``batch3_ready`` to
+  ``u_port3.u_skid.entry2[80]_reg/D``), where the flow's extraction had read +10.9 ps.
+- ``record`` fails because run 7's figures are recorded (cell area 10,100 against
+  9,834.5 um2, wire 454,214 against 444,410 um).
+- Everything else passes: structure, design, equivalence, parasitics, electrical,
+  corners, crossings, power grid, LVS, bench, placement, coverage, power (63.7 mW),
+  exceptions, constraints, SDC, routing, gate-level simulation, macros, IR drop (1.92%),
+  DRC (0 markers outside the 17 rules that stock blocks break) and mutants.
+
+ECO round 1 ran beside it on that database. Its threshold swaps met 962 ps with +10.3 ps
+on the flow's extraction (one swap undone for hold), and its hold repair, started by the
+base's own hold misses, stopped on RSZ-3009 (``insert_buffer`` failed on the driver pin
+``u_front.u_dispatch.landing_reg/QN``), so the round wrote no database.

@@ -30,9 +30,11 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 9    3      55,205  11,851  clock      +7.4      0         +0.1       --        --     16,107      Register fix from an empty build (flow_run9.rst)
 9    3      55,205  11,851  global     +1.4      0         -0.2       0         --     --          Register fix from an empty build (flow_run9.rst)
 9    3      55,205  11,851  detailed   --        --        --         0         0      --          Register fix from an empty build (flow_run9.rst)
+9    3      55,205  11,851  sign-off   -0.1      -0.2      -3.5       --        0      --          Diagnostic, repair taken out (flow_run9.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
-Run 9's placement slack is that of the paths from ``test_mode`` to the gated scan outputs,
+Run 9's sign-off row is that of a diagnostic database with the repair stage's slew and
+hold repair taken out, not the flow's result. Its placement slack is that of the paths from ``test_mode`` to the gated scan outputs,
 which the stages after placement exclude from setup, since ``test_mode`` is static.
 
 ECO rounds of the 1.04 GHz revision have records of their own: ``eco_round1.rst``

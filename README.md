@@ -49,15 +49,20 @@ ECO round 1 on it were signed off but for two checks:
 
 - `clocks`: 2 of 11,859 register clock pins at 61.4 ps of slew at TT on flow run 7,
   against 60 ps. The repair stage now gives the driver of each clock leaf over 68 ps at
-  SS its SLVT twin; in run 9 it did so for four leaves. No run with it has reached
-  sign-off yet.
+  SS its SLVT twin, but that does not suffice: on a diagnostic database of run 9 (below)
+  16 of 11,851 pins were over, the worst at 102.6 ps, on a leaf of a packer's gated clock
+  whose 10 sinks are spread over 34 x 25 um. The slew there comes from the leaf's wire,
+  so the fix belongs to the tree stage (tighter clustering of such gated branches), and
+  the flow must run again from the clock tree.
 - `rtl`: 969 registers of run 7 whose next-state functions differ from the RTL's,
   although `equiv` proves the final netlist equal to the synthesised one. The causes
   (`runs/rtl_check.rst`) were registers that load constant bits, flop names taken from
   other names of their output nets, and one recoded state machine. The RTL and synthesis
   fix is in: the check passes on a placed database of it (no register differs, 47
-  multiplier bits rest on random runs), and the bench, coverage, mutants and equivalence
-  pass. No routed database has been built from it yet.
+  multiplier bits rest on random runs) and on the routed diagnostic database of run 9,
+  and the bench, coverage, mutants and equivalence pass. The `tess_out:rtl` row is gone
+  from `signoff/pending`; the revision's row stays until a revision of the fixed RTL is
+  signed off.
 
 The whole sign-off run on flow run 7 (`runs/signoff_run7.txt`) and on ECO round 1
 (`runs/signoff_eco_run7.txt`) passed setup, hold at every corner and mode, slew,
@@ -76,6 +81,16 @@ the time that was left. Routing only the nets around the new cells was tried onc
 and failed (DRT-1231 and 1,277 markers that did not clear); the cause is in the record:
 the router's checker finds 739 markers in its own finished wires once they are read
 back from the database, and it does not repair kept wires.
+
+To see the rest of sign-off on the fixed RTL, a copy of run 9's build went on with the
+repair stage's slew and hold repair taken out, so that no wire had to be routed again,
+and a whole sign-off run read it (`runs/signoff_run9_diag.txt`; not a release). It
+failed `slack` by what that repair would have mended (hold -3.5 ps at FF on 4 endpoints,
+setup -0.09 ps at SS on 2), `clocks` as above, and `record` (run 7's figures are
+recorded); `rtl`, DRC, LVS, equivalence, power (63.7 mW), IR drop (1.92%), gate-level
+simulation and the other 20 checks passed. ECO round 1 on it met 962 ps with threshold
+swaps (+10.3 ps on the flow's extraction), and then stopped in hold repair on RSZ-3009,
+started by the base's own hold misses.
 
 Closed:
 - the specification, the interface and the review table, with the second review's cases;
@@ -99,9 +114,12 @@ Closed:
 
 Open:
 - a full `make signoff` from an empty `build/` that reaches the verdict. Run 9 started
-  from one and stands at its repair stage; from an empty build the flow takes about
-  seven hours on this machine, most of it in the two detailed routes.
-- `clocks` and `rtl`, above, until a routed database of the fixed RTL is signed off.
+  from one and reached the extraction of its first detailed route; from an empty build
+  the flow takes about seven hours on this machine, most of it in the two detailed
+  routes.
+- `clocks`, above: the tree stage has to cluster scattered gated sinks more tightly, and
+  the flow must run again from there.
+- the revision's `rtl` row, until a revision of the fixed RTL is signed off.
 
 RTL freeze: the RTL is frozen as of commit 4237b36, its last change, which main took in
 by commit 97a8313. The changes after the earlier freeze (commit 2fde395) each have their
@@ -131,6 +149,10 @@ reason from a report, a review or a failing test.
   it now takes the wider of 5% of the period and 30 ps (50 ps at 1.00 GHz), as sign-off
   reads the same rule for this kit. Against 30 ps, run 7's worst port register (30.4 ps
   at SS) would fail by 0.4 ps.
+- An ECO round's hold repair on a routed start with hold misses stopped on RSZ-3009
+  (`insert_buffer` failed on a driver pin) on run 9's diagnostic database. Rounds on a
+  signed-off base reach hold repair only where a swap broke hold, and swaps that do are
+  undone first, so a base with hold misses is outside what the round script handles.
 - ECO swaps keep 1 ps of hold on the flow's extraction, and sign-off read the same
   +2.1 ps on round 1; a round with less hold margin would rely on that agreement.
 - Mutant 109 (the packer's one-cycle wait after withdrawing a port request) survives. It
