@@ -92,6 +92,15 @@ does not change.
   from the wire, not the driver, so no threshold swap mends it: the tree stage has to
   cluster the sinks of such gated branches more tightly. Port-register skew was 25.6 ps
   and clock skew 92 ps.
+
+  The tree stage's own estimate (``5_cts.odb``, ``set_wire_rc -clock -layer M5``, read
+  after this record's sign-off run) put that pin at 45.2 ps at SS, and no register
+  clock pin over 72.8 ps. The leaf's driver stands at (146, 94) um beside a dummy load,
+  while nine of its ten registers lie 25 to 30 um away at (117-122, 104-110) um, with
+  12.4 fF of estimated wire. The routed leaf is far slower than that estimate, so a
+  check at the tree stage against the M5 estimate alone would not have caught it; a
+  leaf driver placed at its sinks' centroid, or a slew target with margin for routed
+  clock wires, are the candidates.
 - ``slack`` fails by the repair that was taken out: hold -3.5 ps at FF on 4 endpoints
   (``u_front.u_dispatch.dispatch_slot[0]_reg/QN`` to ``u_front.u_offset_ram1.u_macro/ce_in``),
   and setup -0.09 ps at SS on 2 endpoints (``batch3_ready`` to
