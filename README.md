@@ -51,9 +51,10 @@ ECO round 1 on it were signed off but for two checks:
   against 60 ps. The repair stage now gives the driver of each clock leaf over 68 ps at
   SS its SLVT twin, but that does not suffice: on a diagnostic database of run 9 (below)
   16 of 11,851 pins were over, the worst at 102.6 ps, on a leaf of a packer's gated clock
-  whose 10 sinks are spread over 34 x 25 um. The slew there comes from the leaf's wire,
-  so the fix belongs to the tree stage (tighter clustering of such gated branches), and
-  the flow must run again from the clock tree.
+  whose driver stands 25 to 30 um from nine of its ten registers. The slew there comes
+  from the leaf's wire, which the tree stage estimated at 45 ps at SS, so the fix belongs
+  to the tree stage (a leaf driver placed at its sinks, or a slew target with margin for
+  routed clock wires), and the flow must run again from the clock tree.
 - `rtl`: 969 registers of run 7 whose next-state functions differ from the RTL's,
   although `equiv` proves the final netlist equal to the synthesised one. The causes
   (`runs/rtl_check.rst`) were registers that load constant bits, flop names taken from
@@ -87,8 +88,9 @@ repair stage's slew and hold repair taken out, so that no wire had to be routed 
 and a whole sign-off run read it (`runs/signoff_run9_diag.txt`; not a release). It
 failed `slack` by what that repair would have mended (hold -3.5 ps at FF on 4 endpoints,
 setup -0.09 ps at SS on 2), `clocks` as above, and `record` (run 7's figures are
-recorded); `rtl`, DRC, LVS, equivalence, power (63.7 mW), IR drop (1.92%), gate-level
-simulation and the other 20 checks passed. ECO round 1 on it met 962 ps with threshold
+recorded). `rtl` failed only on the pending row that still named it, its own items all
+passing, and 25 checks passed, among them DRC, LVS, equivalence, power (63.7 mW), IR
+drop (1.92%) and gate-level simulation. ECO round 1 on it met 962 ps with threshold
 swaps (+10.3 ps on the flow's extraction), and then stopped in hold repair on RSZ-3009,
 started by the base's own hold misses.
 
@@ -117,7 +119,7 @@ Open:
   from one and reached the extraction of its first detailed route; from an empty build
   the flow takes about seven hours on this machine, most of it in the two detailed
   routes.
-- `clocks`, above: the tree stage has to cluster scattered gated sinks more tightly, and
+- `clocks`, above: the tree stage has to keep routed leaves under the slew limit, and
   the flow must run again from there.
 - the revision's `rtl` row, until a revision of the fixed RTL is signed off.
 
