@@ -20,7 +20,8 @@ sign-off run were made from the RTL and flow scripts of commit b60d626, and ECO 
 and its sign-off run on that base from the ECO scripts of commit 95a9ab0. Since then the
 RTL and synthesis carry the register fix for the `rtl` check, and the flow scripts have
 changed (global-route margins, hold cells, clock leaf slew), so `make` now gives flow
-run 9, which has reached the extraction of its first detailed route (below). Its
+run 9, which has reached the extraction of its first detailed route (below), from the
+RTL and flow scripts of commit a48efe6, unchanged in those stages at this commit. Its
 figures in this table are marked as run 9's.
 
 | target | specification | measured | run |
