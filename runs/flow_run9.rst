@@ -79,9 +79,12 @@ build went on with the repair stage's ``repair_design`` and ``repair_timing -hol
 taken out, in a work tree of its own, so that no cell was added and no wire was routed
 again; the four clock leaf drivers still took their SLVT twins. Threshold swaps found
 nothing to do, and fill, GDS, views and a whole sign-off run followed (``signoff run
-signoff/tess_out.toml -j 8``, excerpt in ``runs/signoff_run9_diag.txt``). This database
-is not the flow's result and is no release; its figures stand for what the repair stage
-does not change.
+signoff/tess_out.toml -j 8``, excerpt in ``runs/signoff_run9_diag.txt``). The edit was
+the deletion of the two lines ``repair_design -slew_margin 10 -cap_margin 10`` and
+``repair_timing -hold -hold_margin 4 -setup_margin 2 -max_buffer_percent 3`` from
+``flow/route_repair.tcl``; it is not committed, and no make target rebuilds this
+database. It is not the flow's result and is no release; its figures stand for what the
+repair stage does not change.
 
 - ``rtl`` passes: no register's next state differs from the RTL's. The check failed only
   on the pending row that still named it.

@@ -34,8 +34,9 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
 Run 9's sign-off row is that of a diagnostic database with the repair stage's slew and
-hold repair taken out, not the flow's result. Its placement slack is that of the paths from ``test_mode`` to the gated scan outputs,
-which the stages after placement exclude from setup, since ``test_mode`` is static.
+hold repair taken out, not the flow's result. Its placement slack is that of the paths
+from ``test_mode`` to the gated scan outputs, which the stages after placement exclude
+from setup, since ``test_mode`` is static.
 
 ECO rounds of the 1.04 GHz revision have records of their own: ``eco_round1.rst``
 (two trials on run 7's base, the second signed off at 0.962 ns but for the base's clock
