@@ -35,7 +35,18 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 10   3      55,205  11,851  global     +4.6      0         +2.1       0         --     --          Split clock leaves, from run 9's placement (flow_run10.rst)
 10   3      55,205  11,851  detailed   +13.6     0         -2.7       0         0      --          Split clock leaves, from run 9's placement (flow_run10.rst)
 10   3      55,205  11,851  sign-off   +15.5     0         +3.0       --        0      16,583      Diagnostic, slew repair taken out (flow_run10.rst)
+11   3      55,205  11,851  placement  -21.1     -216.7    -14.2      --        --     14,885      Full flow from an empty build (flow_run11.rst)
+11   3      55,205  11,851  clock      +22.5     0         -0.7       --        --     16,212      Full flow from an empty build (flow_run11.rst)
+11   3      55,205  11,851  global     -1.0      -1.0      -2.7       0         --     --          Full flow from an empty build (flow_run11.rst)
+11   3      55,205  11,851  detailed   +6.5      0         -12.7      0         0      --          Full flow from an empty build (flow_run11.rst)
+11   3      55,205  11,851  repair     +10.1     0         +2.8       --        0      --          Full flow from an empty build (flow_run11.rst)
+11   3      55,205  11,851  sign-off   +11.4     0         +2.8       --        0      16,783      Full flow from an empty build (flow_run11.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
+
+Run 11 is the first run from an empty build to reach the sign-off verdict, and it passed
+(``SIGNOFF PASS``, ECO round 1 too). Its detailed row gives slack on the flow's extraction
+of the first detailed route, and its repair row that of the threshold-swap stage, after
+the repair stage's six cells and the second detailed route of every signal net.
 
 Run 9's sign-off row is that of a diagnostic database with the repair stage's slew and
 hold repair taken out, not the flow's result; run 10's is one with the repair stage's
@@ -45,7 +56,8 @@ from setup, since ``test_mode`` is static.
 
 ECO rounds of the 1.04 GHz revision have records of their own: ``eco_round1.rst``
 (two trials on run 7's base, the second signed off at 0.962 ns but for the base's clock
-slew and ``rtl``). The causes of the ``rtl`` check's failure are in ``rtl_check.rst``.
+slew and ``rtl``); round 1 over run 11 (75 threshold swaps, signed off at 0.962 ns) is in
+``flow_run11.rst``. The causes of the ``rtl`` check's failure are in ``rtl_check.rst``.
 
 Hold before the clock tree is no figure of merit. Sign-off rows give setup at SS and the
 worst hold at any corner, from sign-off's own extraction; their DRC column is sign-off's
