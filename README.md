@@ -5,88 +5,65 @@ It takes tessellated patches from the hull-shader stage on a 256-bit stream, cou
 numbers their domain points and triangles, computes the points in reciprocal-multiply
 lanes, and cuts them into batches of up to 32 vertices that leave on four 128-bit
 streams, one per shader array. It is one flat block in ASAP7 with 18 SRAM macros, built
-for 1.00 GHz (launch part) and to be closed at 1.04 GHz by timing ECO (refresh part).
+for 1.00 GHz (launch part) and closed at 1.04 GHz by timing ECO (refresh part).
 
-![routed layout, filler cells left out](runs/final_run10_diag.png)
+![routed layout, filler cells left out](runs/final_run11.png)
 
-The picture is the final database of the diagnostic copy of flow run 10 (filler cells
-left out, macros in tan, scan and signal pins in red), the latest that reached a final
-database; it is no release (Status, below). That of flow run 7 is `runs/final.png`.
+The picture is the final database of flow run 11 (filler cells left out, macros in tan,
+scan and signal pins in red), the signed-off base. Those of flow run 7 and of run 10's
+diagnostic copy are `runs/final.png` and `runs/final_run10_diag.png`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Flow runs are listed in
-[runs/runs.rst](runs/runs.rst), each with a record beside it. Flow run 7 and its
-sign-off run were made from the RTL and flow scripts of commit b60d626, and ECO round 1
-and its sign-off run on that base from the ECO scripts of commit 95a9ab0. Since then the
-RTL and synthesis carry the register fix for the `rtl` check, and the flow scripts have
-changed. Flow run 10 went on from flow run 9's placement (RTL and synthesis of commit
-a48efe6) with the tree, global-route and repair scripts of commit 5d0e108 and the
-extraction of commit 836dd79, and reached the repair stage; a diagnostic copy of it went
-on to a whole sign-off run (below). Figures marked "run 10 (diagnostic)" come from that
-copy, which is no release. At this commit the global-route stage (commit 2ee4a7b) and
-the ECO round (commit ac1435c) have changed again, so `make` redoes the flow from the
-global route.
+Figures come from flow run 11 and its two sign-off runs, unless the last column names
+another run. Run 11 is `make signoff RECORD=1` in a clean checkout of commit 893b7e2
+with an empty `build/`: every stage from synthesis to GDS, the hand-off views, the
+base's sign-off run, the project's own checks on the final netlist, ECO round 1 of the
+1.04 GHz revision and its sign-off run, all from the committed RTL and scripts. Its
+record is [runs/flow_run11.rst](runs/flow_run11.rst); the sign-off excerpts are
+`runs/signoff_run11.txt` and `runs/signoff_eco_run11.txt`, and its figures are in
+`runs/signoff.csv`. The commits after 893b7e2 change only records and documents. All
+flow runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 | bench `workload`; sign-off goal `quad16_cycles_x_lanes` |
 | latency, acceptance to first staging write | at most 18 cycles | first output beat 21 cycles after acceptance, against 24 (the 18-cycle budget plus the port's read-out) | bench `workload` (`first_beat_cycles`) |
-| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205, of them 11,851 flip-flops | synthesis of flow run 9 (run 7: 55,007 and 11,859) |
-| starting utilization, outline | 52%, 2:1, long edge south | 52.0%, core 237.6 x 118.8 um | flow run 3, `make check-floorplan` |
-| scan chains | 16, full scan | 16 of 740 or 741 flip-flops (11,851), all shift; run 7: 741 or 742 | `make scan-sim` on the final netlists of run 10 (diagnostic) and flow run 7 |
-| SLVT share of cells | at most 28% | 3.7% (2,430 of 65,230) at 1.00 GHz, 3.66% after the ECO; run 10 (diagnostic): 3.4% (2,356 of 69,707), 3.12% by the ECO round's count | `scripts/cell_count.py` on flow run 7 and run 10 (diagnostic); ECO round 1 summaries |
-| setup at SS, 1.00 GHz, with OCV (sign-off) | no negative slack | +17.0 ps; run 10 (diagnostic): +15.5 ps | sign-off runs on flow run 7 and on run 10 (diagnostic) |
-| hold at SS, TT and FF (sign-off) | no negative slack | +12.6 ps at SS, +8.0 ps at TT, +3.0 ps at FF; run 10 (diagnostic): +8.7, +9.6 and +3.0 ps | sign-off runs on flow run 7 and on run 10 (diagnostic) |
-| port registers against the mean clock arrival | within 5% of the period (50 ps) | 30.4 ps at SS, 26.0 ps at FF, over all 11,859 registers; run 10 (diagnostic): 22.3 ps at SS, 18.9 ps at FF over all 11,851 | `make clock-arrivals` on flow run 7 and run 10 (diagnostic); sign-off `clocks` |
-| slew, capacitance, fanout | kit and SDC limits | no pin over on run 7; run 10 (diagnostic): 76 pins of two nets over 320 ps (worst 428 ps), whose repair the copy left out: open | sign-off `electrical` on flow run 7, ECO round 1 and run 10 (diagnostic) |
-| clock slew at register pins, TT | at most 60 ps (sign-off's rule for the kit) | run 10 (diagnostic): 51.4 ps at worst, no pin over; run 7: 61.4 ps at 2 pins | sign-off `clocks` on run 10 (diagnostic) and flow run 7 |
-| global-route overflow, router markers | none | 0 and 0 (eight passes); runs 9 and 10: 0 and 0 (seven passes) in the first detailed route | flow runs 7, 9 and 10 |
-| DRC, LVS, antennas | no violation beyond a stock block's | 0 beyond the 28,128 markers in the 18 rules that stock blocks break (run 10 diagnostic: 28,726 in 17); LVS and antennas clean | sign-off `drc`, `lvs`, `antenna` on flow run 7, ECO round 1 and run 10 (diagnostic) |
-| static IR drop per rail | at most 3% | 1.80% and 1.92% on the two rails (worst 13.4 mV); power 63.6 mW at the workload; run 10 (diagnostic): 1.93% (13.5 mV), 64.8 mW | sign-off `ir` and `power` on flow run 7 and run 10 (diagnostic) |
-| setup at SS after ECO, 1.04 GHz (0.962 ns) | no negative slack | +12.8 ps; hold +2.1 ps at the worst corner; power 64.9 mW, IR drop passes; over run 10 (diagnostic): +10.2 ps, hold +3.0 ps, 66.2 mW | sign-off runs on ECO round 1 over flow run 7 (`runs/signoff_eco_run7.txt`) and over run 10 (diagnostic, `runs/signoff_eco_run10_diag.txt`) |
-| ECO changes per round | 3% added or resized, 5% moved | 59 threshold swaps (0.09%), none added, none moved, no net routed again; over run 10 (diagnostic): 45 swaps (0.06%) | ECO round 1 summaries (`runs/eco_round1.rst`, `runs/flow_run10.rst`) |
+| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205, of them 11,851 flip-flops; 70,570 in the final netlist | synthesis and `scripts/cell_count.py`, flow run 11 |
+| starting utilization, outline | 52%, 2:1, long edge south | 52.0%, die 241.92 x 120.96 um | `make check-floorplan`, flow run 11 |
+| scan chains | 16, full scan | 16 of 740 or 741 flip-flops (11,851), all shift | `make scan-sim` on the final netlist, flow run 11 |
+| SLVT share of cells | at most 28% | 3.5% (2,478 of 70,570); 3.22% after the ECO round by its own count | `scripts/cell_count.py`, flow run 11; ECO round 1 summary |
+| setup at SS, 1.00 GHz, with OCV | no negative slack | +11.4 ps (TT +134.9 ps, FF +200.0 ps); shift mode +5.2 ns | sign-off `slack`, flow run 11 |
+| hold at SS, TT and FF | no negative slack | +8.3, +9.7 and +2.8 ps | sign-off `slack`, flow run 11 |
+| port registers against the mean clock arrival | within 5% of the period (50 ps) | 21.2 ps at SS, 17.4 ps at TT, 16.6 ps at FF; over all 11,851 registers 21.2 and 16.6 ps | sign-off `clocks` and `make clock-arrivals`, flow run 11 |
+| clock slew at register pins, TT | at most 60 ps (sign-off's rule for the kit) | 52.6 ps at worst, no pin over | sign-off `clocks`, flow run 11 |
+| slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 312.7 ps at SS (limit 320), on the gated clock output of `u_port2.u_vertex_ram_lo.u_write_gate.u_icg` | sign-off `electrical`, flow run 11 |
+| global-route overflow, router markers | none | 0; 0 markers after seven passes in both detailed routes | flow run 11 |
+| DRC, LVS, antennas | no violation beyond a stock block's | 0 beyond the 28,657 markers in the 18 rules that stock blocks break, on the 65 of 325 windows that the deck ran on; LVS clean; the router's antenna check finds 0 (sign-off's `antenna` is not applicable: the kit has no antenna rules) | sign-off `drc`, `lvs`, flow run 11 |
+| static IR drop per rail | at most 3% | 1.82% (VDD) and 1.93% (VSS, 13.5 mV); power 64.9 mW at the workload | sign-off `ir` and `power`, flow run 11 |
+| setup at SS after ECO, 1.04 GHz (0.962 ns) | no negative slack | +10.1 ps (before the round -25.5 ps, 128 endpoints); hold +2.8 ps at FF; power 66.3 mW; IR drop 1.96% | sign-off of ECO round 1 over flow run 11 |
+| ECO changes per round | 3% added or resized, 5% moved | 75 threshold swaps (0.11%), none added, none moved, no net routed again; `frozen` finds no change of ports, logic, clock tree, pins or outline | ECO round 1 summary and sign-off, flow run 11 |
 
 ## Status
 
-The block is not signed off. Flow run 7, made from the RTL before the register fix, and
-ECO round 1 on it were signed off but for clock slew (2 of 11,859 register clock pins at
-61.4 ps at TT, against 60 ps) and `rtl` (969 registers whose next-state functions
-differed from the RTL's; causes in `runs/rtl_check.rst`). Both are mended in the RTL and
-flow, and shown so on diagnostic databases, but no flow run of the fixed RTL has yet
-reached sign-off with every stage as committed.
+The block is signed off at 1.00 GHz, and at 1.04 GHz (0.962 ns) after ECO round 1.
+Flow run 11 ran `make signoff RECORD=1` from an empty `build/` in a clean checkout of
+commit 893b7e2, reached GDS, and ended `SIGNOFF PASS tess_out: 28 passed` and
+`SIGNOFF PASS tess_out-eco: 29 passed`; the checks that did not apply were `frozen`
+(base only), `antenna` (no antenna rules in the kit), `rebuilt` and `levels` (no
+hardened sub-block), `faults` (none listed) and `record` (figures written, not
+compared). The project's own checks on its final netlist passed in the same run: the
+scan shift through all 16 chains, the four-state reset check, the SLVT share, the
+floorplan targets and clock arrivals over all registers. `signoff/pending` is empty.
+Run 11's figures are recorded in `runs/signoff.csv`, and `signoff run --release` on the
+same two databases, which compares them with that record, ended `SIGNOFF PASS tess_out:
+29 passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run11.txt`).
 
-Flow run 10 (`runs/flow_run10.rst`) went on from run 9's placement with a tree stage
-that splits every clock leaf whose farthest sink lies over 30 um from its driver. Run 9
-had shown that the global router keeps the clock layers only for nets that drive
-buffers, so leaves route on M2 and M3, and its two widest gated leaves reached 102.6 ps.
-Run 10 also raised the global-route hold margins, mends small hold misses after routing
-by the SLVT twin of the capture leaf's driver (no new wire), and counts the kit's via
-resistance in every extraction, which makes the flow's SPEF that of sign-off. It reached
-the repair stage with no overflow, 0 router markers, setup +13.6 ps and hold met after
-one leaf-driver swap. Two nets of 103 and 61 loads had routed to 428 and 330 ps of slew,
-where the global-route estimate had read 208 and 236 ps; their two buffers would have
-cost a second detailed route of every signal net (about two hours here), which did not
-fit in the session. The global-route stage now holds every net to 32 loads (577 nets
-buffered at that stage in a trial), and the next run starts from the global route.
-
-A diagnostic copy of run 10 with the repair stage's slew repair taken out, and so no
-wire routed again, went on to a whole sign-off run (`runs/signoff_run10_diag.txt`; not a
-release). `clocks` passed every item: the worst register clock pin is at 51.4 ps at TT,
-port registers lie within 22.3 ps of the mean arrival, and its only failure was the
-pending row that still named clock slew, now removed. `rtl` passed. `electrical` failed
-on the two nets above, and `record` because run 7's figures are recorded. The other 25
-checks passed, among them slack at every corner and mode (setup +15.5 ps at SS, hold
-+3.0 ps at FF), equivalence, LVS, DRC, IR drop (1.93%), power (64.8 mW) and gate-level
-simulation; the scan shift through all 16 chains, the four-state reset check and clock
-arrivals passed on its netlist too.
-
-ECO round 1 of the 1.04 GHz revision on that diagnostic database met 0.962 ns with 45
-threshold swaps and no wire routed again, once the round undid two cells that its swap
-pass had sized up (`runs/flow_run10.rst`). Its sign-off run
-(`runs/signoff_eco_run10_diag.txt`) passed slack at every corner (setup +10.2 ps, hold
-+3.0 ps) and 25 other checks; `rtl` and `clocks` failed only on the revision's pending
-rows, now removed, and `electrical` and `record` as for the base.
+Run 11 took 84 minutes from synthesis to the final database on this machine, and the
+two sign-off runs about ten more side by side. The repair stage on the routed block added
+six cells (two slew buffers on one net and four hold buffers, after three leaf drivers'
+SLVT twins had mended part of a 10 ps drop in hold from the global-route estimate), and
+so routed every signal net a second time, in 34 minutes with 0 markers.
 
 Closed:
 - the specification, the interface and the review table, with the second review's cases;
@@ -97,28 +74,19 @@ Closed:
   coverage 99.9% of lines and 99.8% of branches; mutants 27 of 30 and 18 of 20 in
   control logic
 - constraints of both modes, and the flow from synthesis to GDS: placement, 16 scan
-  chains stitched by location, a clock tree with split and balanced leaves (clock slew
-  and port-register skew pass on run 10's diagnostic database), global and detailed
-  routing, repair on the routed block's own extraction, threshold swaps, fill, GDS
-  streamed by KLayout, and hand-off views
-- the 1.04 GHz revision on run 7's base: one ECO round of 59 threshold swaps, chosen so
+  chains stitched by location, a clock tree with split and balanced leaves, global
+  routing with a fanout cap and hold margins, detailed routing, repair on the routed
+  block's own extraction, threshold swaps, fill, GDS streamed by KLayout, and hand-off
+  views written one corner a session
+- a full `make signoff` from an empty `build/` to the verdict, signed off (flow run 11)
+- the 1.04 GHz revision: ECO round 1 of 75 threshold swaps on run 11's base, chosen so
   that no hold path falls under 1 ps, made on a copy of the base with every wire kept,
-  and signed off at 0.962 ns except for the base's two open checks
-- on the final netlist of flow run 7: the scan shift through all 16 chains (11,859
-  flip-flops), the four-state reset check (11 control outputs known after reset), the
-  SLVT share, the floorplan targets, and clock arrivals over all registers. The block
-  is one flat level, so no flat-timing script across a hierarchy is needed.
+  and signed off at 0.962 ns
+- the block is one flat level, so no flat-timing script across a hierarchy is needed
 
 Open:
-- a full `make signoff` from an empty `build/` that reaches the verdict. Run 9 started
-  from one and reached the extraction of its first detailed route, and run 10 went on
-  from its placement to the repair stage; from an empty build the flow takes about
-  seven hours on this machine, most of it in the detailed routes.
-- slew on high-fanout nets after routing (run 10: two nets): the global-route stage's
-  fanout cap is in and has been judged at global route only, where it left setup at
-  -1.0 ps and one hold endpoint at -2.7 ps for the routed block's repair.
-- the record: `runs/signoff.csv` holds run 7's figures until a run of the fixed RTL is
-  signed off with `RECORD=1`.
+- nothing that sign-off fails; the margins that are thin and the flow's known limits are
+  listed under Known weaknesses.
 
 RTL freeze: the RTL is frozen as of commit 4237b36, its last change, which main took in
 by commit 97a8313. The changes after the earlier freeze (commit 2fde395) each have their
@@ -135,23 +103,31 @@ reason from a report, a review or a failing test.
   the wires of its finished, 0-marker result once they are read back from the database
   (run 9), and it does not repair wires that it keeps. So any change after routing that
   adds a cell costs a detailed route of every signal net (100 minutes in run 7, about
-  140 on the machine of run 9). The ECO rounds avoid it by closing timing with threshold
-  swaps alone; the global-route margins keep the repair stage's additions small, but
-  have not brought them to none (run 9: 16 cells; run 10: 2 slew buffers, its hold
-  mended by one leaf driver's SLVT twin).
-- The global-route hold margin of 12 ps, with 6 ps more at SRAM inputs, took 4,195 hold
-  buffers in run 10 (run 9, at 10 ps: 861), 2.9% of the area, to keep hold after routing
-  without new cells. The fanout cap of 32 at that stage adds 902 buffers on 577 nets.
+  140 on the machine of run 9, 34 on that of run 11). The ECO rounds avoid it by closing
+  timing with threshold swaps alone; the global-route margins keep the repair stage's
+  additions small, but have not brought them to none (run 9: 16 cells; run 10: 2 slew
+  buffers; run 11: 2 slew buffers and 4 hold buffers).
+- The global-route hold margin of 12 ps, with 6 ps more at SRAM inputs, takes 2.9% of
+  the area in hold buffers (run 10: 4,195 of them; run 9, at 10 ps: 861), and in run 11
+  it still left one endpoint at -2.7 ps (RSZ-0064), which the first detailed route took
+  to -12.7 ps (`u_front.u_dispatch.write_factor[1]_reg/D`). The fanout cap of 32 at that
+  stage adds 902 buffers on 577 nets.
+- Margins at sign-off are small: hold +2.8 ps at FF (`u_port2.u_skid.last_shown_reg/D`,
+  the repair stage's floor is 2 ps), setup +11.4 ps at SS and +10.1 ps at 0.962 ns, and
+  the worst signal slew 312.7 ps at SS against 320 ps, on the gated clock output of
+  `u_port2.u_vertex_ram_lo.u_write_gate.u_icg`.
+- Sign-off's DRC runs the deck on a fifth of the die's 10 um windows (65 of 325 in run
+  11), drawn by seed; the windows that it did not draw were not checked by that run.
 - A split leaf's drivers move to their sinks, which lengthens the clock nets above them:
-  in run 10 five nets that drive clock buffers were over 68 ps at SS after routing and
-  took SLVT drivers in the repair stage. Sign-off holds only register clock pins to
-  60 ps, and those passed at 51.4 ps.
+  in runs 10 and 11 five nets that drive clock buffers were over 68 ps at SS after
+  routing and took SLVT drivers in the repair stage. Sign-off holds only register clock
+  pins to 60 ps, and those passed at 52.6 ps in run 11.
 - An ECO round's threshold-swap pass (`repair_timing -sequence vt_swap`) also sized two
   cells up on run 10's diagnostic base, which would have cost a detailed route; the
   round now undoes any resize to another footprint in that pass.
-- From an empty `build/` the flow takes about seven hours on the machine of run 9,
-  more than one working session, so a full run relies on the build cache to go on from
-  its last saved stage.
+- From an empty `build/` the flow took about seven hours on the machine of run 9 and 84
+  minutes to the final database on that of run 11; on a slow machine a full run relies
+  on the build cache to go on from its last saved stage.
 - The clash of net and instance names comes from the clock tree stage's leaf balancing,
   and is mended two stages later by renaming the nets (`flow/route_extract.tcl`); it
   belongs where the names arise.
@@ -164,7 +140,8 @@ reason from a report, a review or a failing test.
   signed-off base reach hold repair only where a swap broke hold, and swaps that do are
   undone first, so a base with hold misses is outside what the round script handles.
 - ECO swaps keep 1 ps of hold on the flow's extraction, and sign-off read the same
-  +2.1 ps on round 1; a round with less hold margin would rely on that agreement.
+  hold as the round's own extraction (+2.1 ps over run 7, +2.8 ps over run 11); a round
+  with less hold margin would rely on that agreement.
 - Mutant 109 (the packer's one-cycle wait after withdrawing a port request) survives. It
   shows at the pins only as a batch leaving a cycle sooner, which the specification leaves
   free, so no test from the specification can catch it. The wait itself has no effect,
@@ -205,9 +182,10 @@ in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 `build/` may be a link to a cache folder; every result rebuilds from the checkout. Stages
 run on 8 threads (`THREADS`), and the detailed routers on 14 (`ROUTE_THREADS`); results
 repeat only at the same counts. From an empty `build/`, the stages to the final database
-took about four and a half hours on the machine of runs 7 and 8 and take about six and a
-half on that of run 9, most of it in the two detailed routes; the base's sign-off and
-the ECO rounds with their sign-off run side by side after that, in about half an hour.
+took about four and a half hours on the machine of runs 7 and 8, about six and a half on
+that of run 9 and 84 minutes on that of run 11, most of it in the two detailed routes;
+the base's sign-off and the ECO rounds with their sign-off run side by side after that,
+in about half an hour on the slower machines and ten minutes on the last.
 Each stage saves its database, and `make` goes on from the first stage whose inputs'
 content changed.
 
