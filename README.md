@@ -117,7 +117,10 @@ reason from a report, a review or a failing test.
   the worst signal slew 312.7 ps at SS against 320 ps, on the gated clock output of
   `u_port2.u_vertex_ram_lo.u_write_gate.u_icg`.
 - Sign-off's DRC runs the deck on a fifth of the die's 10 um windows (65 of 325 in run
-  11), drawn by seed; the windows that it did not draw were not checked by that run.
+  11), drawn by seed. Four more draws on run 11's base (`signoff run --only drc --seed 1`
+  to `4`) passed as well, each on 65 windows, with 28,350 to 29,627 markers in the 17
+  stock rules that they met; the draws overlap, so part of the die has still not been
+  checked by the deck.
 - A split leaf's drivers move to their sinks, which lengthens the clock nets above them:
   in runs 10 and 11 five nets that drive clock buffers were over 68 ps at SS after
   routing and took SLVT drivers in the repair stage. Sign-off holds only register clock
