@@ -50,9 +50,11 @@ finish and GDS     46        59% utilization (16,783 um\ :sup:`2`)
 views              42        slow and fast corners, one session each
 =================  ========  =====================================================
 
-The stages to the final database took 5,060 s (84 minutes). The base's sign-off run
-(about 9 minutes) and the ECO round (86 s, its summary 54 s) with its own
-sign-off run (563 s) ran side by side after the views.
+The timed stages to the final database took 5,160 s (86 minutes). The extraction after
+the repair stage and the session that makes the swaps are not in ``times.txt``; their
+logs' times give them 18 s and 5 s. The base's sign-off run (about 9 minutes) and the
+ECO round (86 s, its summary 54 s) with its own sign-off run (563 s) ran side by side
+after the views.
 
 Repair on the routed block
 --------------------------
@@ -124,3 +126,19 @@ applicable: ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record``. Set
 ``u_front.u_dispatch.stage_primitive_offset[27]_reg/D``), hold +2.8 ps at FF, ``frozen``
 found no change of ports, logic, clock tree, pins, pin order or outline, port registers
 lie within 21.2 ps of the mean (at most 48.1 ps), power is 66.3 mW and IR drop 1.96%.
+
+Release and extra DRC draws
+---------------------------
+
+After the figures were recorded, ``signoff run signoff/tess_out.toml --release -j 7``
+and ``signoff run signoff/tess_out_eco.toml --release -j 7`` on the same databases, with
+``record`` comparing each figure against ``runs/signoff.csv``, ended ``SIGNOFF PASS
+tess_out: 29 passed`` and ``SIGNOFF PASS tess_out-eco: 30 passed``
+(``runs/signoff_release_run11.txt``). The release's DRC drew the same 65 windows as the
+sign-off run.
+
+Sign-off's DRC runs the deck on a fifth of the die's 10 um windows. Four more draws on
+the base (``signoff run signoff/tess_out.toml --only drc --seed N -j 3`` for N = 1 to 4)
+each passed on 65 windows, with 28,371, 29,627, 29,498 and 28,350 markers in the 17
+stock rules that their windows met. The draws overlap, so part of the die has still not
+been checked by the deck; the count of windows that no draw reached was not taken.

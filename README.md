@@ -27,9 +27,9 @@ flow runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 | bench `workload`; sign-off goal `quad16_cycles_x_lanes` |
-| latency, acceptance to first staging write | at most 18 cycles | first output beat 21 cycles after acceptance, against 24 (the 18-cycle budget plus the port's read-out) | bench `workload` (`first_beat_cycles`) |
-| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205, of them 11,851 flip-flops; 70,570 in the final netlist | synthesis and `scripts/cell_count.py`, flow run 11 |
+| factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 | bench `workload` in sign-off's `bench`, flow run 11; sign-off goal `quad16_cycles_x_lanes` |
+| latency, acceptance to first staging write | at most 18 cycles | first output beat 21 cycles after acceptance, against 24 (the 18-cycle budget plus the port's read-out) | bench `workload` (`first_beat_cycles`) in sign-off's `bench`, flow run 11 |
+| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205, of them 11,851 flip-flops, by the synthesis log (sign-off's own count, `synth_cells` in `runs/signoff.csv`: 55,187); 70,570 in the final netlist | synthesis and `scripts/cell_count.py`, flow run 11 |
 | starting utilization, outline | 52%, 2:1, long edge south | 52.0%, die 241.92 x 120.96 um | `make check-floorplan`, flow run 11 |
 | scan chains | 16, full scan | 16 of 740 or 741 flip-flops (11,851), all shift | `make scan-sim` on the final netlist, flow run 11 |
 | SLVT share of cells | at most 28% | 3.5% (2,478 of 70,570); 3.22% after the ECO round by its own count | `scripts/cell_count.py`, flow run 11; ECO round 1 summary |
@@ -59,7 +59,7 @@ Run 11's figures are recorded in `runs/signoff.csv`, and `signoff run --release`
 same two databases, which compares them with that record, ended `SIGNOFF PASS tess_out:
 29 passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run11.txt`).
 
-Run 11 took 84 minutes from synthesis to the final database on this machine, and the
+Run 11 took about 86 minutes from synthesis to the final database on this machine, and the
 two sign-off runs about ten more side by side. The repair stage on the routed block added
 six cells (two slew buffers on one net and four hold buffers, after three leaf drivers'
 SLVT twins had mended part of a 10 ps drop in hold from the global-route estimate), and
@@ -128,8 +128,8 @@ reason from a report, a review or a failing test.
 - An ECO round's threshold-swap pass (`repair_timing -sequence vt_swap`) also sized two
   cells up on run 10's diagnostic base, which would have cost a detailed route; the
   round now undoes any resize to another footprint in that pass.
-- From an empty `build/` the flow took about seven hours on the machine of run 9 and 84
-  minutes to the final database on that of run 11; on a slow machine a full run relies
+- From an empty `build/` the flow took about seven hours on the machine of run 9 and about
+  86 minutes to the final database on that of run 11; on a slow machine a full run relies
   on the build cache to go on from its last saved stage.
 - The clash of net and instance names comes from the clock tree stage's leaf balancing,
   and is mended two stages later by renaming the nets (`flow/route_extract.tcl`); it
@@ -186,7 +186,7 @@ in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 run on 8 threads (`THREADS`), and the detailed routers on 14 (`ROUTE_THREADS`); results
 repeat only at the same counts. From an empty `build/`, the stages to the final database
 took about four and a half hours on the machine of runs 7 and 8, about six and a half on
-that of run 9 and 84 minutes on that of run 11, most of it in the two detailed routes;
+that of run 9 and about 86 minutes on that of run 11, most of it in the two detailed routes;
 the base's sign-off and the ECO rounds with their sign-off run side by side after that,
 in about half an hour on the slower machines and ten minutes on the last.
 Each stage saves its database, and `make` goes on from the first stage whose inputs'
