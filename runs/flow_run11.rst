@@ -134,8 +134,8 @@ After the figures were recorded, ``signoff run signoff/tess_out.toml --release -
 and ``signoff run signoff/tess_out_eco.toml --release -j 7`` on the same databases, with
 ``record`` comparing each figure against ``runs/signoff.csv``, ended ``SIGNOFF PASS
 tess_out: 29 passed`` and ``SIGNOFF PASS tess_out-eco: 30 passed``
-(``runs/signoff_release_run11.txt``). The release's DRC drew the same 65 windows as the
-sign-off run.
+(``runs/signoff_release_run11.txt``). The release's DRC, with no seed given, ran on 65
+windows and counted the same 28,657 stock-rule markers as the sign-off run.
 
 Sign-off's DRC runs the deck on a fifth of the die's 10 um windows. Four more draws on
 the base (``signoff run signoff/tess_out.toml --only drc --seed N -j 3`` for N = 1 to 4)
