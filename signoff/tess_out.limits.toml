@@ -79,3 +79,10 @@ load_ff = 10.0
 figure = "quad16_cycles_x_lanes"
 value = "bench_quad16_cycles * bench_lanes"
 max = 511
+
+# Outline at the 52% starting utilization of the frozen netlist: die 241.92 x 120.96 um,
+# 2:1 with the long edge south (29,262.6 um2). The outline is frozen from the RTL freeze
+# on, for the base and the refresh revision alike.
+[[goal]]
+figure = "die_area_um2"
+max = 29300
