@@ -87,6 +87,22 @@ Closed:
 Open:
 - nothing that sign-off fails; the margins that are thin and the flow's known limits are
   listed under Known weaknesses.
+- clock transition at the SRAM clock pins. Five macro clock pins are driven straight by an
+  ICGx1 gate (`u_front.u_offset_ram0` and both clocks of `u_port2.u_vertex_ram_lo` and
+  `_hi`). On run 11's final database at SS their slew is 233 to 235 ps at the macro pin
+  and 309 to 313 ps at the gate output, against the macros' clock-slew tables, which end
+  at 227 ps; the other 25 macro clock pins sit behind a balance buffer at 36 to 39 ps.
+  The cause is the gate's drive (a 25 fF macro pin on an x1 cell), not distance (the
+  gates stand 2 to 4 um from the pins). The fix planned is a gate sized for its load and
+  placed by query beside the pin, and a clock transition limit in both modes' SDC. A
+  probe on the same database found that `set_max_transition -clock_path` (even at 20 ps)
+  gives no violation in OpenROAD's `report_check_types -max_slew`, while the same limit
+  with `-data_path` flags the gate outputs, so how sign-off's `electrical` reads a
+  clock-path limit has not been established.
+- the hold-margin study (global-route estimate against the routed extraction, by class of
+  endpoint), a placed buffer tree for the scan enable (now a chain of 25 buffers), and DRC
+  over every window of the die (five draws so far, overlapping) are not done, and no full
+  run has been made since run 11.
 
 RTL freeze: the RTL is frozen as of commit 4237b36, its last change, which main took in
 by commit 97a8313. The changes after the earlier freeze (commit 2fde395) each have their
