@@ -59,6 +59,11 @@ Run 11's figures are recorded in `runs/signoff.csv`, and `signoff run --release`
 same two databases, which compares them with that record, ended `SIGNOFF PASS tess_out:
 29 passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run11.txt`).
 
+The locked limits now hold the outline as a goal: a die area of at most 29,300 um2.
+Sign-off runs with that goal, made with the limits of commit 361ea80 on run 11's final
+databases, ended `SIGNOFF PASS tess_out: 29 passed` and `SIGNOFF PASS tess_out-eco: 30
+passed`, the goal item reading `29263 (at most 29300)` (`runs/signoff_goal_run11.txt`).
+
 Run 11 took about 86 minutes from synthesis to the final database on this machine, and the
 two sign-off runs about ten more side by side. The repair stage on the routed block added
 six cells (two slew buffers on one net and four hold buffers, after three leaf drivers'
