@@ -48,6 +48,10 @@ Run 11 is the first run from an empty build to reach the sign-off verdict, and i
 of the first detailed route, and its repair row that of the threshold-swap stage, after
 the repair stage's six cells and the second detailed route of every signal net.
 
+Run 11's two final databases were signed off again once the outline goal (die area at
+most 29,300 um2) had joined the limits: both passed, the goal at 29,263 um2
+(``signoff_goal_run11.txt``).
+
 Run 9's sign-off row is that of a diagnostic database with the repair stage's slew and
 hold repair taken out, not the flow's result; run 10's is one with the repair stage's
 slew repair taken out. Run 10's detailed row gives slack on the flow's extraction. Its placement slack is that of the paths

@@ -54,7 +54,8 @@ commit 893b7e2, reached GDS, and ended `SIGNOFF PASS tess_out: 28 passed` and
 hardened sub-block), `faults` (none listed) and `record` (figures written, not
 compared). The project's own checks on its final netlist passed in the same run: the
 scan shift through all 16 chains, the four-state reset check, the SLVT share, the
-floorplan targets and clock arrivals over all registers. `signoff/pending` is empty.
+floorplan targets and clock arrivals over all registers. `signoff/pending` was then
+empty; it now holds one row, `macro_clock_slew` (below), which sign-off does not fail.
 Run 11's figures are recorded in `runs/signoff.csv`, and `signoff run --release` on the
 same two databases, which compares them with that record, ended `SIGNOFF PASS tess_out:
 29 passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run11.txt`).
@@ -103,7 +104,8 @@ Open:
   probe on the same database found that `set_max_transition -clock_path` (even at 20 ps)
   gives no violation in OpenROAD's `report_check_types -max_slew`, while the same limit
   with `-data_path` flags the gate outputs, so how sign-off's `electrical` reads a
-  clock-path limit has not been established.
+  clock-path limit has not been established. The row `macro_clock_slew` in `signoff/pending`
+  holds this miss.
 - the hold-margin study (global-route estimate against the routed extraction, by class of
   endpoint), a placed buffer tree for the scan enable (now a chain of 25 buffers), and DRC
   over every window of the die (five draws so far, overlapping) are not done, and no full
