@@ -27,7 +27,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAMP := python3 scripts/stamp.py
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(LOGS)/times.txt
 
-.PHONY: synth floorplan pdn place cts route finish views signoff clock-arrivals check-floorplan \
+.PHONY: synth floorplan pdn place cts route finish views signoff clock-arrivals macro-clocks macro-clocks-bad scan-enable scan-enable-bad check-floorplan \
   check-floorplan-bad early ci-flow ci model-check pin-order clean FORCE
 
 synth: $(BUILD)/1_synth.v $(REPORTS)/1_synth_cells.txt
@@ -66,7 +66,7 @@ $(STAMPS)/pdn: $(STAMPS)/floorplan FORCE
 	@$(STAMP) $@ $< flow/pdn.tcl flow/setup.tcl
 
 $(STAMPS)/place: $(STAMPS)/pdn FORCE
-	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl flow/setup.tcl $(SDC_FILE)
+	@$(STAMP) $@ $< flow/place.tcl flow/macro_clock_gates.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/setup.tcl $(SDC_FILE)
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $< flow/cts.tcl flow/setup.tcl $(SDC_FILE)
@@ -205,6 +205,26 @@ clock-arrivals: $(BUILD)/final.odb
 	$(OPENROAD) scripts/clock_arrivals.tcl 2>&1 | tee $(LOGS)/clock_arrivals.log | grep -v '^\[' \
 	  | tee $(REPORTS)/clock_arrivals.txt; exit $${PIPESTATUS[0]}
 
+# Clock transition on every clock net, and each SRAM clock pin against its registers
+macro-clocks: $(BUILD)/final.odb
+	$(OPENROAD) scripts/macro_clocks.tcl 2>&1 | tee $(LOGS)/macro_clocks.log | grep -v '^\[' \
+	  | tee $(REPORTS)/macro_clocks.txt; exit $${PIPESTATUS[0]}
+
+# The check must reject a limit below the measured worst slew.
+macro-clocks-bad: $(BUILD)/final.odb
+	CLOCK_SLEW_LIMIT_PS=20 $(OPENROAD) scripts/macro_clocks.tcl > $(LOGS)/macro_clocks_bad.log 2>&1; \
+	  test $$? -eq 1 && grep -q 'over the limit' $(LOGS)/macro_clocks_bad.log && grep -q 'MACRO CLOCKS FAIL' $(LOGS)/macro_clocks_bad.log
+
+# Scan enable tree in shift mode: depth, insertion delay and slew at every load
+scan-enable: $(BUILD)/final.odb
+	$(OPENROAD) scripts/scan_enable.tcl 2>&1 | tee $(LOGS)/scan_enable.log | grep -v '^\[' \
+	  | tee $(REPORTS)/scan_enable.txt; exit $${PIPESTATUS[0]}
+
+# The check must reject a slew limit below the measured worst.
+scan-enable-bad: $(BUILD)/final.odb
+	SCAN_ENABLE_SLEW_LIMIT_PS=10 $(OPENROAD) scripts/scan_enable.tcl > $(LOGS)/scan_enable_bad.log 2>&1; \
+	  test $$? -eq 1 && grep -q 'SCAN ENABLE FAIL' $(LOGS)/scan_enable_bad.log
+
 # Every stage to GDS, the sign-off run and the project's own checks on the final netlist.
 # Each step runs even when one before it fails, and the target fails if any did.
 # RECORD=1 writes the run's figures to runs/signoff.csv instead of comparing with it.
@@ -219,6 +239,7 @@ signoff: finish views
 	  | tee $(REPORTS)/final_cells.txt || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-arrivals || status=1; \
+	$(MAKE) macro-clocks macro-clocks-bad scan-enable scan-enable-bad || status=1; \
 	$(if $(ECO_SIGNOFF),wait $$eco_job || status=1; tail -45 $(LOGS)/eco_signoff.log;) \
 	exit $$status
 

@@ -6,6 +6,11 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock transition
+# Every clock net, gated branches and SRAM clock pins included, is held to 100 ps at each
+# corner. The macros' clock pins are characterised only up to 227 ps.
+set_max_transition -clock_path 100 [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -430,3 +430,21 @@ The static IR-drop check takes each macro's Liberty power at the workload's acti
 and adds 1.5 mW a macro, which is pessimistic. The clock enters at the middle of the
 west edge and runs east on a trunk, with the port registers in the south band balanced
 to the mean arrival and the SRAM clock pins hung on the register tree.
+
+Every clock net is held to a transition of 100 ps at each corner, gated branches and
+SRAM clock pins included, and both modes' constraints set it. The SRAM and register-file
+views characterise their clock pins only from 9 to 227 ps, so a slower clock edge would
+be read off the end of their tables. Register clock pins reached 52.6 ps at TT on flow run
+11's routed block, where sign-off holds them to 60 ps, and 100 ps at SS stays close to
+that while leaving room for the slower corner. Each
+SRAM's own clock gate drives one pin of 25 fF, so it is an ``ICGx8DC`` (about 40 ps at
+SS) placed just outside the macro's halo beside that pin. The tree stage sizes every
+clock driver until its loads see at most 70 ps on its own estimate, which leaves 30 ps
+for the routed wires.
+
+The scan enable reaches every scan flip-flop and clock gate through a placed buffer tree
+from the west pin. Its loads are cut into groups of at most 30 by halving at the median
+of the longer side, each group gets a ``BUFx4`` at its mean, and those buffers are
+grouped again by ten under ``BUFx8`` and then ``BUFx12``. One ``BUFx16f`` at the mean
+of the top level takes the enable from the port buffer, so that only one wire crosses
+the die from the pin. Buffers that earlier repair left on the enable are removed first.

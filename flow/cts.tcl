@@ -275,6 +275,74 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock transition target
+# The constraints hold every clock net to 100 ps. Routed clock nets read slower than this
+# stage's estimate (in flow runs 10 and 11 five of them passed 68 ps at SS after routing),
+# so a driver whose loads exceed 70 ps here takes the next size up, leaving 30 ps for the
+# routes.
+set clock_slew_target 70.0
+set clock_upsize {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx1_ASAP7_75t_L ICGx4DC_ASAP7_75t_L
+  ICGx4DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+}
+
+proc clock_network_nets {block} {
+  set pending [list [[$block findBTerm clk] getNet]]
+  set nets {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $nets $net]} {
+      continue
+    }
+    dict set nets $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]
+          && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set upsized 0
+  set worst 0.0
+  foreach net [clock_network_nets $block] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set net_worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        set net_worst [expr {max($net_worst, $slew)}]
+      }
+    }
+    set worst [expr {max($worst, $net_worst)}]
+    set master [[$driver getInst] getMaster]
+    if {$net_worst > $clock_slew_target && [dict exists $clock_upsize [$master getName]]} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get $clock_upsize [$master getName]]]
+      incr upsized
+    }
+  }
+  puts [format "clock transition pass %d: worst %.1f ps at SS, %d drivers upsized" $pass $worst $upsized]
+  if {!$upsized} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Timing repair
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100

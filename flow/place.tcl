@@ -10,10 +10,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The density leaves room for the cells that repair and the timing ECO will add.
 set density 0.60
 global_placement -timing_driven -routability_driven -density $density
+source flow/macro_clock_gates.tcl
 
 # Scan chains and port buffers
 source flow/scan_stitch.tcl
 buffer_ports
+source flow/scan_enable_tree.tcl
 
 # Electrical repair
 estimate_parasitics -placement
