@@ -267,7 +267,7 @@ ci-flow: $(BUILD)/4_place.odb
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: model-check ci-flow check-floorplan check-floorplan-bad early scan-sim scan-sim-bad xcheck-rtl \
-  xcheck-bad
+  xcheck-bad staging-latency staging-latency-bad
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j $(THREADS) \
 	  --out build/signoff/$(DESIGN).ci
 
