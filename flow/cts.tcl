@@ -19,6 +19,16 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+
+# Clock pin buffer
+# The tree's root buffer stands near the middle of the die, so the pin's own driver would
+# carry 120 um of wire (174 ps at the root's input at SS on this stage's estimate). A
+# BUFx16f next to the pin takes that wire.
+set pin_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_L \
+  -location [list [expr {double([$core xMin]) / $dbu + 1.0}] [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]] \
+  -buffer_name clock_pin_buffer -net_name clock_pin
 detailed_placement
 
 set ::clock_tree_built 1

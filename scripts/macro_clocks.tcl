@@ -1,13 +1,18 @@
 # Clock transition on every clock net, and each SRAM clock pin against its registers
 # Run as: openroad -exit -no_init scripts/macro_clocks.tcl, with the flow's environment.
+# CLOCKS_DB and CLOCKS_SPEF (or "placement") replace the final database and its parasitics;
 # CLOCK_SLEW_LIMIT_PS replaces the limit read from the constraints.
 source flow/setup.tcl
 set ::clock_tree_built 1
 set database [expr {[info exists ::env(CLOCKS_DB)] ? $::env(CLOCKS_DB) : "$build/final.odb"}]
 set parasitics [expr {[info exists ::env(CLOCKS_SPEF)] ? $::env(CLOCKS_SPEF) : "$build/final.spef"}]
 read_design $database
-foreach corner {slow fast} {
-  read_spef -corner $corner $parasitics
+if {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $parasitics
+  }
 }
 set_propagated_clock [all_clocks]
 
@@ -152,8 +157,8 @@ foreach inst [$block getInsts] {
       lappend outputs $name
     }
   }
-  set launch [register_arrivals [all_fanin -to [get_pins $inputs] -startpoints_only -flat]]
-  set capture [register_arrivals [all_fanout -from [get_pins $outputs] -endpoints_only -flat]]
+  set launch [register_arrivals [get_fanin -to [get_pins $inputs] -startpoints_only -flat]]
+  set capture [register_arrivals [get_fanout -from [get_pins $outputs] -endpoints_only -flat]]
   foreach name $clocks {
     incr macro_pins
     set arrival [clock_arrival_at $name]
