@@ -41,6 +41,8 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 11   3      55,205  11,851  detailed   +6.5      0         -12.7      0         0      --          Full flow from an empty build (flow_run11.rst)
 11   3      55,205  11,851  repair     +10.1     0         +2.8       --        0      --          Full flow from an empty build (flow_run11.rst)
 11   3      55,205  11,851  sign-off   +11.4     0         +2.8       --        0      16,783      Full flow from an empty build (flow_run11.rst)
+12   3      55,205  11,851  placement  -21.1     -216.7    -14.2      --        --     --          Stopped at global route (flow_run12.rst)
+12   3      55,205  11,851  clock      +12.3     0         -0.9       --        --     16,291      Stopped at global route (flow_run12.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
 Run 11 is the first run from an empty build to reach the sign-off verdict, and it passed

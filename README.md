@@ -28,7 +28,7 @@ flow runs are listed in [runs/runs.rst](runs/runs.rst).
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 | bench `workload` in sign-off's `bench`, flow run 11; sign-off goal `quad16_cycles_x_lanes` |
-| latency, acceptance to first staging write | at most 18 cycles | first output beat 21 cycles after acceptance, against 24 (the 18-cycle budget plus the port's read-out) | bench `workload` (`first_beat_cycles`) in sign-off's `bench`, flow run 11 |
+| latency, acceptance to first staging write | at most 18 cycles | 15 cycles to the first staging-macro write enable on the RTL; first output beat 21 cycles after acceptance, against 24 (the 18-cycle budget plus the port's read-out) | `make staging-latency` (RTL, commit 634492f); bench `workload` (`first_beat_cycles`) in sign-off's `bench`, flow run 11 |
 | cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205, of them 11,851 flip-flops, by the synthesis log (sign-off's own count, `synth_cells` in `runs/signoff.csv`: 55,187); 70,570 in the final netlist | synthesis and `scripts/cell_count.py`, flow run 11 |
 | starting utilization, outline | 52%, 2:1, long edge south | 52.0%, die 241.92 x 120.96 um | `make check-floorplan`, flow run 11 |
 | scan chains | 16, full scan | 16 of 740 or 741 flip-flops (11,851), all shift | `make scan-sim` on the final netlist, flow run 11 |
@@ -37,7 +37,7 @@ flow runs are listed in [runs/runs.rst](runs/runs.rst).
 | hold at SS, TT and FF | no negative slack | +8.3, +9.7 and +2.8 ps | sign-off `slack`, flow run 11 |
 | port registers against the mean clock arrival | within 5% of the period (50 ps) | 21.2 ps at SS, 17.4 ps at TT, 16.6 ps at FF; over all 11,851 registers 21.2 and 16.6 ps | sign-off `clocks` and `make clock-arrivals`, flow run 11 |
 | clock slew at register pins, TT | at most 60 ps (sign-off's rule for the kit) | 52.6 ps at worst, no pin over | sign-off `clocks`, flow run 11 |
-| slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 312.7 ps at SS (limit 320), on the gated clock output of `u_port2.u_vertex_ram_lo.u_write_gate.u_icg` | sign-off `electrical`, flow run 11 |
+| slew, capacitance, fanout | kit and SDC limits; clock nets 100 ps (constraints since commit e624236) | no pin over the kit's limits; worst slew 312.7 ps at SS (limit 320), on the gated clock output of `u_port2.u_vertex_ram_lo.u_write_gate.u_icg`, which is over the clock limit that run 11 did not yet have | sign-off `electrical`, flow run 11 |
 | global-route overflow, router markers | none | 0; 0 markers after seven passes in both detailed routes | flow run 11 |
 | DRC, LVS, antennas | no violation beyond a stock block's | 0 beyond the 28,657 markers in the 18 rules that stock blocks break, on the 65 of 325 windows that the deck ran on; LVS clean; the router's antenna check finds 0 (sign-off's `antenna` is not applicable: the kit has no antenna rules) | sign-off `drc`, `lvs`, flow run 11 |
 | static IR drop per rail | at most 3% | 1.82% (VDD) and 1.93% (VSS, 13.5 mV); power 64.9 mW at the workload | sign-off `ir` and `power`, flow run 11 |
@@ -93,23 +93,34 @@ Closed:
 Open:
 - nothing that sign-off fails; the margins that are thin and the flow's known limits are
   listed under Known weaknesses.
-- clock transition at the SRAM clock pins. Five macro clock pins are driven straight by an
-  ICGx1 gate (`u_front.u_offset_ram0` and both clocks of `u_port2.u_vertex_ram_lo` and
-  `_hi`). On run 11's final database at SS their slew is 233 to 235 ps at the macro pin
-  and 309 to 313 ps at the gate output, against the macros' clock-slew tables, which end
-  at 227 ps; the other 25 macro clock pins sit behind a balance buffer at 36 to 39 ps.
-  The cause is the gate's drive (a 25 fF macro pin on an x1 cell), not distance (the
-  gates stand 2 to 4 um from the pins). The fix planned is a gate sized for its load and
-  placed by query beside the pin, and a clock transition limit in both modes' SDC. A
-  probe on the same database found that `set_max_transition -clock_path` (even at 20 ps)
-  gives no violation in OpenROAD's `report_check_types -max_slew`, while the same limit
-  with `-data_path` flags the gate outputs, so how sign-off's `electrical` reads a
-  clock-path limit has not been established. The row `macro_clock_slew` in `signoff/pending`
-  holds this miss.
+- clock transition at the SRAM clock pins. On run 11's final database five macro clock
+  pins, driven straight by an ICGx1 gate (`u_front.u_offset_ram0` and both clocks of
+  `u_port2.u_vertex_ram_lo` and `_hi`), reached 233 to 235 ps at SS at the macro pin and
+  309 to 313 ps at the gate output, against the macros' clock-slew tables, which end at
+  227 ps. The cause is the gate's drive (a 25 fF macro pin on an x1 cell); the gates
+  already stood 2 to 4 um from the pins. Since commit e624236 the flow sizes every SRAM
+  wrapper's gate to ICGx8DC and places it by query just outside the macro's halo beside
+  its clock pin, both modes' constraints hold every clock net to 100 ps
+  (`set_max_transition -clock_path`, derived in the specification, Power and clock), the
+  tree stage upsizes any clock driver whose loads exceed 70 ps on its own estimate, and
+  `make macro-clocks` lists every clock pin over the limit and each SRAM clock pin's slew
+  and arrival against its launching and capturing registers. Commit aed7821 adds a
+  BUFx16f beside the `clk` pin: the pin's own driver carried the 120 um wire to the
+  tree's root, 174 ps at the root's input at SS on the tree stage's estimate. No full run
+  of these commits has finished yet, so the row `macro_clock_slew` stays in
+  `signoff/pending`. A probe on run 11's database found that a `-clock_path` limit (even
+  at 20 ps) gives no violation in OpenROAD's `report_check_types -max_slew`; whether
+  sign-off's `electrical` reads it has not been established, and `make macro-clocks` is
+  the project's own check of the limit.
+- the scan enable is built as a placed buffer tree from the west pin since commit
+  e624236 (four levels, 585 buffers over 12,041 loads in the placement stage of flow run 12,
+  which was stopped at global route to add the clock pin buffer); its insertion delay and worst slew in shift mode come from `make scan-enable`
+  on the final database of the next full run.
 - the hold-margin study (global-route estimate against the routed extraction, by class of
-  endpoint), a placed buffer tree for the scan enable (now a chain of 25 buffers), and DRC
-  over every window of the die (five draws so far, overlapping) are not done, and no full
-  run has been made since run 11.
+  endpoint) and DRC over every window of the die (five draws so far, overlapping) are not
+  done, and no full run has been made since run 11.
+- the refresh revision's hand-off views, their read-back, and a timing summary per ECO
+  round with TT hold, both modes and the five worst paths are not done.
 
 RTL freeze: the RTL is frozen as of commit 4237b36, its last change, which main took in
 by commit 97a8313. The changes after the earlier freeze (commit 2fde395) each have their
@@ -177,8 +188,8 @@ reason from a report, a review or a failing test.
   bit that is always zero, and an address that is reloaded with the value it holds).
 - The scan chains hold 740 or 741 flip-flops against the plan's 700, because the RTL has
   11,851 flip-flops and the 16 scan ports are fixed.
-- The scan enable is buffered as a chain 25 buffers deep, not as a tree. It meets the
-  shift mode by almost 4 ns.
+- Run 11's scan enable is a chain 25 buffers deep, not a tree. It met the shift mode by
+  almost 4 ns. The flow now builds a tree, which no full run has measured yet.
 - The ``patch_ready`` flip-flop has one gate on the ``patch_valid`` path, so that the 512th
   slot can be offered; every other port is registered with no logic in front of it.
 - RTL assertions in the scan window and dispatch fire when simulation starts from random
@@ -203,6 +214,9 @@ in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 | `make finish` | fill, the final database, DEF, netlist, parasitics, GDS and layout picture |
 | `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run, the project's own checks on the final netlist, and the ECO rounds with their sign-off run; `RECORD=1` writes the runs' figures to `runs/signoff.csv` |
 | `make eco` | the timing ECO rounds of the 1.04 GHz revision on the routed base |
+| `make macro-clocks` | slew on every clock net against the constraints' clock limit, and each SRAM clock pin's slew and arrival against the registers that launch into and capture from it |
+| `make scan-enable` | the scan enable tree in shift mode: depth, insertion delay and slew at every load |
+| `make staging-latency` | acceptance to the first staging-macro write on the RTL, with a probe bound into the bench |
 | `python3 model/make_cases.py` | writes the test cases in `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder; every result rebuilds from the checkout. Stages
