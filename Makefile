@@ -283,6 +283,7 @@ clean:
 	rm -rf $(BUILD)
 
 include checks.mk
+include views.mk
 
 # Timing ECO rounds of the refresh revision, when they are present
 -include eco.mk
