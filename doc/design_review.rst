@@ -149,3 +149,55 @@ Second review
      - The scan waits until eight patches are unscanned or a free pipe needs the oldest
        one, then resolves them together.
      - bench runs ``workload`` and ``stall``
+
+Layout findings
+---------------
+
+These cases were found on the routed databases of flow runs 10 and 11 and in the tree
+and global-route stages of runs 12 and 13. The intro's columns apply, with the flow run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LF-1
+     - Five SRAM clock pins were driven straight by the RTL's ``ICGx1`` gate and reached
+       233 to 235 ps at SS (309 to 313 ps at the gate output), past the 227 ps at which
+       the macros' clock-slew tables end. Only register clock pins had a clock limit.
+     - serious
+     - Every SRAM wrapper's gate is an ``ICGx8DC`` placed beside its macro's clock pin,
+       both modes hold every clock net to 100 ps, and the tree stage sizes clock drivers
+       to 70 ps on its estimate.
+     - ``make macro-clocks`` on the final database of the next full run
+   * - LF-2
+     - The ``clk`` pin's driver carried the 120 um wire to the tree's root, 174 ps at
+       the root's input at SS on the tree stage's estimate.
+     - serious
+     - A ``BUFx16f`` beside the pin drives the trunk.
+     - ``make macro-clocks`` on the final database of the next full run
+   * - LF-3
+     - The global-route hold margin (12 ps, 18 ps at SRAM inputs) was sized from one
+       endpoint that lost 10 ps in detailed routing. It costs hold buffers, and the
+       repair stage still added cells, which costs a second detailed route.
+     - moderate
+     - Not fixed. ``scripts/hold_correlation.tcl`` and ``.py`` compare a stage's slack
+       with the routed extraction by class and count hold buffers by class. In flow run 13,
+       scan shift ``SI`` paths were served by 6,748 of the 9,805 hold buffers at global
+       route (two thirds of their 1,001 um\ :sup:`2`).
+     - open
+   * - LF-4
+     - The scan enable was a chain of 25 buffers.
+     - minor
+     - A placed buffer tree from the west pin, four levels, in the placement stage.
+     - ``make scan-enable`` on the final database of the next full run
+   * - LF-5
+     - Sign-off's DRC checks 65 of the die's 325 windows a draw, so most of the die went
+       unchecked by the deck in any one run.
+     - moderate
+     - ``scripts/drc_windows.py`` reads each draw's clips and lists the union of windows.
+     - open
