@@ -35,8 +35,22 @@ global route       2,990     no overflow; 768 tie-high and 48 tie-low cells; the
                              repair at its 12 ps margin left no endpoint under it and
                              took the hold buffers from 5,769 to 9,804; setup
                              -4.3 ps, hold +2.5 ps on global-route parasitics
-detailed route     --        14 threads; 21,238 markers after the first pass
+detailed route     7,302     14 threads; markers by pass 21,238, 2,580, 1,799,
+                             then 8 and 0; 0 after seven passes; peak about 26 GB
+extraction         140       1,420 nets renamed; setup -10.5 ps at SS, hold +2.3 ps
+                             at FF on the routed extraction
+repair             --        no port register over 40 ps from the mean (399.8 ps at
+                             SS); four clock nets over 68 ps at SS took SLVT drivers
+                             (among them ``clknet_2_2_0_clk`` again, and the gated
+                             branch ``clknet_0_u_port3.u_vertex_write_gate.gated_clk``);
+                             no endpoint under the 2 ps hold floor, so no hold buffer;
+                             slew repair added one buffer on one net, so the stage
+                             routes every signal net again
 =================  ========  =====================================================
+
+The second detailed route of the repair stage was still running when this record was
+written, so run 13 has no final database, sign-off verdict, ECO round or DRC draw yet.
+The stage databases up to the extraction are kept in the build cache.
 
 Hold buffers by class
 ---------------------
@@ -69,3 +83,41 @@ two thirds of them. Those paths have almost no delay of their own, so every pico
 by which the capturing flop's clock arrives after the launching flop's must be made up
 by buffers. That is where the hold margin costs most, and where chain order by clock
 arrival, rather than by location alone, would save most.
+
+Global route against the routed extraction
+------------------------------------------
+
+The same script on the routed database (``6_3_route_named.odb`` with
+``6_3_route.spef``), joined with ``scripts/hold_correlation.py``, gives the change of
+each endpoint's slack from the global-route estimate to the extraction, classed as at
+global route (all 37,863 endpoints matched):
+
+.. code-block:: text
+
+   Hold slack change at fast, endpoints under 20 ps at global route (ps)
+   class         count    mean    worst      p1      p5    <-5   <-10
+   functional      780   -0.38   -10.60   -9.32   -3.57     26      3
+   scan_shift     2943   -0.53   -10.41   -6.99   -3.40     82      3
+   port             38    1.51    -3.25   -3.22   -2.85      0      0
+   sram             68    0.43    -7.33   -7.14   -6.17     12      0
+
+   Setup slack change at slow (ps)
+   class         count    mean    worst      p1      p5    <-5   <-10
+   functional    11310    7.72   -58.45  -14.14   -7.12   1040    224
+   scan_shift    11851    3.52   -32.97   -6.28   -1.49    168     36
+   port           1305    7.54    -7.59   -4.98   -2.68     13      0
+   sram           1356   -0.43   -54.63  -39.40  -22.05    442    251
+
+Over all endpoints the port class (mostly the scan enable's ``SE`` pins, which the flow
+times as a live input) lost 5.8 ps of hold on average, but none of those endpoints was
+near the margin. Of the endpoints within 20 ps of hold at global route, none lost more
+than 10.6 ps, and SRAM inputs no more than 7.3 ps. So the 12 ps margin covered every
+loss in this run, and the 6 ps more that SRAM inputs get is not what their measured
+spread asks for. The hold floor held after routing (+2.3 ps at FF), so the repair stage
+needed no hold buffer. We have not yet found where the estimate and the extraction part
+(layer assignment, vias or clock-net parasitics), so the margins are unchanged.
+
+Setup parts more. SRAM inputs lost up to 54.6 ps and 22 ps at the 5th percentile, and
+the worst setup slack went from -4.3 ps to -10.5 ps. The macros' pins sit on M4 at the
+macro edge, so their nets end in pin-access wiring that the global router's estimate
+does not see; this has not been checked against the routes yet.

@@ -46,6 +46,7 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 13   3      55,205  11,851  placement  -21.1     -216.7    -14.2      --        --     14,851      Clock pin buffer and scan enable tree (flow_run13.rst)
 13   3      55,205  11,851  clock      +11.3     0         +0.4       --        --     16,293      Clock pin buffer and scan enable tree (flow_run13.rst)
 13   3      55,205  11,851  global     -4.3      -5.5      +2.5       0         --     --          Clock pin buffer and scan enable tree (flow_run13.rst)
+13   3      55,205  11,851  detailed   -10.5     --        +2.3       0         0      --          Clock pin buffer and scan enable tree (flow_run13.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
 Run 11 is the first run from an empty build to reach the sign-off verdict, and it passed

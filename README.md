@@ -46,7 +46,17 @@ flow runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-The block is signed off at 1.00 GHz, and at 1.04 GHz (0.962 ns) after ECO round 1.
+The flow of commit 893b7e2 is signed off at 1.00 GHz, and at 1.04 GHz (0.962 ns) after
+ECO round 1. The flow of this commit differs from it in the clock tree, the SRAM clock
+gates, a clock transition limit in the constraints and the scan enable tree (below), and
+no full run of it has reached sign-off yet. Its first full run, flow run 13 (`make signoff
+RECORD=1` from an empty `build/` in a clean checkout of commit aed7821), had reached
+the repair stage's second detailed route of every signal net when this was written
+(detailed routing with 0 markers after seven passes, setup -10.5 ps at SS and hold +2.3 ps
+at FF on the routed extraction, no hold buffer needed after routing, one slew buffer
+added) (`runs/flow_run13.rst`); until a run of this flow ends
+`SIGNOFF PASS` on both revisions, the signed-off figures are run 11's.
+
 Flow run 11 ran `make signoff RECORD=1` from an empty `build/` in a clean checkout of
 commit 893b7e2, reached GDS, and ended `SIGNOFF PASS tess_out: 28 passed` and
 `SIGNOFF PASS tess_out-eco: 29 passed`; the checks that did not apply were `frozen`
@@ -65,7 +75,7 @@ Sign-off runs with that goal, made with the limits of commit 361ea80 on run 11's
 databases, ended `SIGNOFF PASS tess_out: 29 passed` and `SIGNOFF PASS tess_out-eco: 30
 passed`, the goal item reading `29263 (at most 29300)` (`runs/signoff_goal_run11.txt`).
 
-Run 11 took about 86 minutes from synthesis to the final database on this machine, and the
+Run 11 took about 86 minutes from synthesis to the final database on its machine, and the
 two sign-off runs about ten more side by side. The repair stage on the routed block added
 six cells (two slew buffers on one net and four hold buffers, after three leaf drivers'
 SLVT twins had mended part of a 10 ps drop in hold from the global-route estimate), and
@@ -116,9 +126,17 @@ Open:
   e624236 (four levels, 585 buffers over 12,041 loads in the placement stage of flow run 12,
   which was stopped at global route to add the clock pin buffer); its insertion delay and worst slew in shift mode come from `make scan-enable`
   on the final database of the next full run.
-- the hold-margin study (global-route estimate against the routed extraction, by class of
-  endpoint) and DRC over every window of the die (five draws so far, overlapping) are not
-  done, and no full run has been made since run 11.
+- the hold-margin study is half done. `scripts/hold_correlation.tcl` and `.py` compare
+  each endpoint's slack at global route with the routed extraction by class, and count
+  hold buffers by class. In run 13 the endpoints within 20 ps of hold at global route
+  lost at most 10.6 ps in routing (SRAM inputs 7.3 ps), inside the 12 ps margin, and the
+  repair stage needed no hold buffer; but scan shift paths took 6,748 of the 9,805 hold
+  buffers (1,001 um2, 9.5% of the standard-cell area), and SRAM inputs lost up to
+  54.6 ps of setup. Where the estimate and the extraction part has not been found, so
+  the margins are unchanged (`runs/flow_run13.rst`).
+- run 13's repair stage added one slew buffer, so it routes every signal net again (over
+  two hours on this machine); a repair stage that adds no cell is not reached yet.
+- DRC over every window of the die (five draws on run 11, overlapping) is not done.
 - the refresh revision's hand-off views, their read-back, and a timing summary per ECO
   round with TT hold, both modes and the five worst paths are not done.
 
@@ -163,8 +181,10 @@ reason from a report, a review or a failing test.
   cells up on run 10's diagnostic base, which would have cost a detailed route; the
   round now undoes any resize to another footprint in that pass.
 - From an empty `build/` the flow took about seven hours on the machine of run 9 and about
-  86 minutes to the final database on that of run 11; on a slow machine a full run relies
-  on the build cache to go on from its last saved stage.
+  86 minutes to the final database on that of run 11. On the machine of run 13 it took
+  3.3 hours to the routed extraction (global route 50 minutes, the first detailed route
+  two hours), so a full run with a second detailed route does not fit in one working
+  session there and relies on the build cache to go on from its last saved stage.
 - The clash of net and instance names comes from the clock tree stage's leaf balancing,
   and is mended two stages later by renaming the nets (`flow/route_extract.tcl`); it
   belongs where the names arise.
