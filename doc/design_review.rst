@@ -173,13 +173,14 @@ and global-route stages of runs 12 and 13. The intro's columns apply, with the f
      - Every SRAM wrapper's gate is an ``ICGx8DC`` placed beside its macro's clock pin,
        both modes hold every clock net to 100 ps, and the tree stage sizes clock drivers
        to 70 ps on its estimate.
-     - ``make macro-clocks`` on the final database of the next full run
+     - ``make macro-clocks``; flow run 13's routed extraction: SRAM clock pins 32.8 to
+       37.5 ps at SS, no clock pin over 73.4 ps
    * - LF-2
      - The ``clk`` pin's driver carried the 120 um wire to the tree's root, 174 ps at
        the root's input at SS on the tree stage's estimate.
      - serious
      - A ``BUFx16f`` beside the pin drives the trunk.
-     - ``make macro-clocks`` on the final database of the next full run
+     - ``make macro-clocks``; flow run 13's routed extraction
    * - LF-3
      - The global-route hold margin (12 ps, 18 ps at SRAM inputs) was sized from one
        endpoint that lost 10 ps in detailed routing. It costs hold buffers, and the
@@ -194,7 +195,8 @@ and global-route stages of runs 12 and 13. The intro's columns apply, with the f
      - The scan enable was a chain of 25 buffers.
      - minor
      - A placed buffer tree from the west pin, four levels, in the placement stage.
-     - ``make scan-enable`` on the final database of the next full run
+     - ``make scan-enable``; flow run 13's routed extraction: five buffers deep,
+       296 to 366 ps of insertion at SS, worst slew 144.6 ps
    * - LF-5
      - Sign-off's DRC checks 65 of the die's 325 windows a draw, so most of the die went
        unchecked by the deck in any one run.

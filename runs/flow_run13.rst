@@ -121,3 +121,22 @@ Setup parts more. SRAM inputs lost up to 54.6 ps and 22 ps at the 5th percentile
 the worst setup slack went from -4.3 ps to -10.5 ps. The macros' pins sit on M4 at the
 macro edge, so their nets end in pin-access wiring that the global router's estimate
 does not see; this has not been checked against the routes yet.
+
+Clock transition and scan enable on the routed block
+----------------------------------------------------
+
+``scripts/macro_clocks.tcl`` and ``scripts/scan_enable.tcl`` ran on the routed extraction
+before the repair stage (output in ``clocks_run13_routed.txt``). The worst slew on any
+clock pin is 73.4 ps at SS (``clkbuf_4_10__f_u_pipes.g_pipe[1].u_packer.header_clk/A``),
+under the 100 ps limit. All 30 SRAM clock pins lie between 32.8 and 37.5 ps, the worst
+``u_port2.u_index_ram.u_macro/wclk``, where run 11 had five of them at 233 to 235 ps.
+The same run with the limit set to 20 ps failed with 6,312 pins over it, as it should.
+The script first read no arrival at the macro clock pins, since the sign-off helper's
+arrivals are empty where a pin checks no data; it now takes the timer's own arrivals.
+
+The scan enable reaches its 12,041 loads through five buffers each (the port buffer, the
+root and three levels), with 295.9 to 365.8 ps of insertion delay at SS and a worst slew
+of 144.6 ps (at a clock gate's ``SE``) in shift mode.
+
+These figures come before the repair stage, which moved four clock drivers to SLVT, and
+before sign-off, which has not run on this flow yet.

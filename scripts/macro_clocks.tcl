@@ -89,10 +89,16 @@ foreach entry [lsort -real -decreasing -index 1 $over] {
 }
 
 # SRAM clock pins against the registers that launch into and capture from each macro
+# Late arrival at the slow corner and early arrival at the fast one, in seconds. The
+# sign-off helper's clock arrivals are empty at macro clock pins, which check no data.
 proc clock_arrival_at {pin_name} {
-  set pin [sta::find_pin $pin_name]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [lindex [dict values $arrivals] 0]
+  set pin [get_pins $pin_name]
+  set slow [get_property $pin arrival_max_rise]
+  set fast [get_property $pin arrival_min_rise]
+  if {$slow eq "" || $fast eq ""} {
+    return ""
+  }
+  return [dict create slow [expr {$slow * 1e-12}] fast [expr {$fast * 1e-12}]]
 }
 
 proc register_clock_pin {pin} {

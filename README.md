@@ -116,16 +116,19 @@ Open:
   `make macro-clocks` lists every clock pin over the limit and each SRAM clock pin's slew
   and arrival against its launching and capturing registers. Commit aed7821 adds a
   BUFx16f beside the `clk` pin: the pin's own driver carried the 120 um wire to the
-  tree's root, 174 ps at the root's input at SS on the tree stage's estimate. No full run
-  of these commits has finished yet, so the row `macro_clock_slew` stays in
+  tree's root, 174 ps at the root's input at SS on the tree stage's estimate. On flow run 13's routed
+  extraction, before its repair stage, all 30 SRAM clock pins read 32.8 to 37.5 ps at SS
+  and the worst clock pin 73.4 ps (`runs/clocks_run13_routed.txt`). No run of these
+  commits has reached sign-off yet, so the row `macro_clock_slew` stays in
   `signoff/pending`. A probe on run 11's database found that a `-clock_path` limit (even
   at 20 ps) gives no violation in OpenROAD's `report_check_types -max_slew`; whether
   sign-off's `electrical` reads it has not been established, and `make macro-clocks` is
   the project's own check of the limit.
 - the scan enable is built as a placed buffer tree from the west pin since commit
   e624236 (four levels, 585 buffers over 12,041 loads in the placement stage of flow run 12,
-  which was stopped at global route to add the clock pin buffer); its insertion delay and worst slew in shift mode come from `make scan-enable`
-  on the final database of the next full run.
+  which was stopped at global route to add the clock pin buffer); on run 13's routed extraction each load sits five buffers deep, with 295.9 to
+  365.8 ps of insertion delay at SS and a worst slew of 144.6 ps in shift mode
+  (`make scan-enable` runs it on the final database).
 - the hold-margin study is half done. `scripts/hold_correlation.tcl` and `.py` compare
   each endpoint's slack at global route with the routed extraction by class, and count
   hold buffers by class. In run 13 the endpoints within 20 ps of hold at global route
