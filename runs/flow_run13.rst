@@ -39,7 +39,7 @@ detailed route     7,302     14 threads; markers by pass 21,238, 2,580, 1,799,
                              then 8 and 0; 0 after seven passes; peak about 26 GB
 extraction         140       1,420 nets renamed; setup -10.5 ps at SS, hold +2.3 ps
                              at FF on the routed extraction
-repair             --        no port register over 40 ps from the mean (399.8 ps at
+repair             stopped   no port register over 40 ps from the mean (399.8 ps at
                              SS); four clock nets over 68 ps at SS took SLVT drivers
                              (among them ``clknet_2_2_0_clk`` again, and the gated
                              branch ``clknet_0_u_port3.u_vertex_write_gate.gated_clk``);
@@ -48,9 +48,10 @@ repair             --        no port register over 40 ps from the mean (399.8 ps
                              routes every signal net again
 =================  ========  =====================================================
 
-The second detailed route of the repair stage was still running when this record was
-written, so run 13 has no final database, sign-off verdict, ECO round or DRC draw yet.
-The stage databases up to the extraction are kept in the build cache.
+The repair stage's second detailed route was stopped after about twenty minutes, at the
+end of the working session, so run 13 has no final database, sign-off verdict, ECO round
+or DRC draw. The stage databases up to the extraction are kept in the build cache, and
+the next ``make`` in that checkout goes on from the repair stage.
 
 Hold buffers by class
 ---------------------

@@ -50,8 +50,9 @@ The flow of commit 893b7e2 is signed off at 1.00 GHz, and at 1.04 GHz (0.962 ns)
 ECO round 1. The flow of this commit differs from it in the clock tree, the SRAM clock
 gates, a clock transition limit in the constraints and the scan enable tree (below), and
 no full run of it has reached sign-off yet. Its first full run, flow run 13 (`make signoff
-RECORD=1` from an empty `build/` in a clean checkout of commit aed7821), had reached
-the repair stage's second detailed route of every signal net when this was written
+RECORD=1` from an empty `build/` in a clean checkout of commit aed7821), was stopped
+in the repair stage's second detailed route of every signal net, at the end of a working
+session
 (detailed routing with 0 markers after seven passes, setup -10.5 ps at SS and hold +2.3 ps
 at FF on the routed extraction, no hold buffer needed after routing, one slew buffer
 added) (`runs/flow_run13.rst`); until a run of this flow ends
@@ -138,7 +139,8 @@ Open:
   54.6 ps of setup. Where the estimate and the extraction part has not been found, so
   the margins are unchanged (`runs/flow_run13.rst`).
 - run 13's repair stage added one slew buffer, so it routes every signal net again (over
-  two hours on this machine); a repair stage that adds no cell is not reached yet.
+  two hours on this machine), and it was stopped there; a repair stage that adds no cell
+  is not reached yet.
 - DRC over every window of the die (five draws on run 11, overlapping) is not done.
 - the refresh revision's hand-off views, their read-back, and a timing summary per ECO
   round with TT hold, both modes and the five worst paths are not done.
