@@ -50,12 +50,11 @@ The flow of commit 893b7e2 is signed off at 1.00 GHz, and at 1.04 GHz (0.962 ns)
 ECO round 1. The flow of this commit differs from it in the clock tree, the SRAM clock
 gates, a clock transition limit in the constraints and the scan enable tree (below), and
 no full run of it has reached sign-off yet. Its first full run, flow run 13 (`make signoff
-RECORD=1` from an empty `build/` in a clean checkout of commit aed7821), was stopped
-in the repair stage's second detailed route of every signal net, at the end of a working
-session
-(detailed routing with 0 markers after seven passes, setup -10.5 ps at SS and hold +2.3 ps
-at FF on the routed extraction, no hold buffer needed after routing, one slew buffer
-added) (`runs/flow_run13.rst`); until a run of this flow ends
+RECORD=1` from an empty `build/` in a clean checkout of commit aed7821), routed with 0
+markers after seven passes and read setup -10.5 ps at SS and hold +2.3 ps at FF on the
+routed extraction. Its repair stage needed no hold buffer but added one slew buffer, and
+the run was stopped in the second detailed route that this costs, at the end of a working
+session (`runs/flow_run13.rst`). Until a run of this flow ends
 `SIGNOFF PASS` on both revisions, the signed-off figures are run 11's.
 
 Flow run 11 ran `make signoff RECORD=1` from an empty `build/` in a clean checkout of
@@ -126,10 +125,10 @@ Open:
   sign-off's `electrical` reads it has not been established, and `make macro-clocks` is
   the project's own check of the limit.
 - the scan enable is built as a placed buffer tree from the west pin since commit
-  e624236 (four levels, 585 buffers over 12,041 loads in the placement stage of flow run 12,
-  which was stopped at global route to add the clock pin buffer); on run 13's routed extraction each load sits five buffers deep, with 295.9 to
-  365.8 ps of insertion delay at SS and a worst slew of 144.6 ps in shift mode
-  (`make scan-enable` runs it on the final database).
+  e624236, four levels of 585 buffers over 12,041 loads. On run 13's routed extraction
+  each load sits five buffers deep, with 295.9 to 365.8 ps of insertion delay at SS and a
+  worst slew of 144.6 ps in shift mode (`make scan-enable` runs it on the final
+  database).
 - the hold-margin study is half done. `scripts/hold_correlation.tcl` and `.py` compare
   each endpoint's slack at global route with the routed extraction by class, and count
   hold buffers by class. In run 13 the endpoints within 20 ps of hold at global route
