@@ -24,10 +24,11 @@ export SDC_FILE := constraints/tess_out_func.sdc
 export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
 STAMP := python3 scripts/stamp.py
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(LOGS)/times.txt
 
-.PHONY: synth floorplan pdn place cts route finish views signoff clock-arrivals macro-clocks macro-clocks-bad scan-enable scan-enable-bad check-floorplan \
+.PHONY: synth floorplan pdn place cts route finish views signoff via-mend-bad clock-arrivals macro-clocks macro-clocks-bad scan-enable scan-enable-bad check-floorplan \
   check-floorplan-bad early ci-flow ci model-check pin-order clean FORCE
 
 synth: $(BUILD)/1_synth.v $(REPORTS)/1_synth_cells.txt
@@ -35,7 +36,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(REPORTS)/4_place_cells.txt $(REPORTS)/4_place.png
 cts: $(BUILD)/5_cts.odb
-route: $(BUILD)/6_5_route_swap.odb
+route: $(BUILD)/6_6_via_mend.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds $(REPORTS)/final.png
 
 # Kit views, unpacked under build/ at run time
@@ -88,7 +89,10 @@ $(STAMPS)/route_swap: $(STAMPS)/route_repair FORCE
 	@$(STAMP) $@ $< flow/route_swap.tcl flow/route_swap_apply.tcl flow/reroute.tcl flow/extract.tcl flow/cut_resistance.tcl \
 	  flow/setup.tcl $(SDC_FILE)
 
-$(STAMPS)/finish: $(STAMPS)/route_swap FORCE
+$(STAMPS)/via_mend: $(STAMPS)/route_swap FORCE
+	@$(STAMP) $@ $< flow/via_mend.py
+
+$(STAMPS)/finish: $(STAMPS)/via_mend FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/cut_resistance.tcl flow/setup.tcl $(SDC_FILE)
 
 # Synthesis
@@ -143,8 +147,22 @@ $(BUILD)/6_5_route_swap.odb: $(STAMPS)/route_swap $(BUILD)/6_4_route_repair.odb 
 	$(call TIMED,route_swap) $(OPENROAD) flow/route_swap.tcl > $(LOGS)/6_5_route_swap.log 2>&1
 	$(OPENROAD) flow/route_swap_apply.tcl > $(LOGS)/6_5_route_swap_apply.log 2>&1
 
+# V1 cuts that the router placed too close to a cell's own V1 cuts, moved along their track
+$(BUILD)/6_6_via_mend.odb: $(STAMPS)/via_mend $(BUILD)/6_5_route_swap.odb
+	MEND_IN=$(BUILD)/6_5_route_swap.odb MEND_OUT=$@ MEND_REPORT=$(REPORTS)/6_6_via_mend.txt \
+	  $(call TIMED,via_mend) $(OPENROAD_PYTHON) flow/via_mend.py > $(LOGS)/6_6_via_mend.log 2>&1 \
+	  || (tail -5 $(LOGS)/6_6_via_mend.log; exit 1)
+
+# The stage must fail where it may not move a cut: on the database before the mend, with
+# no room to move, it has to name a cut that it could not place.
+via-mend-bad: $(BUILD)/6_5_route_swap.odb
+	MEND_IN=$< MEND_OUT=$(BUILD)/via_mend_bad.odb MEND_REPORT=$(REPORTS)/via_mend_bad.txt MEND_SEARCH_NM=0 \
+	  $(OPENROAD_PYTHON) flow/via_mend.py > $(LOGS)/via_mend_bad.log 2>&1; \
+	  test $$? -eq 1 && grep -q 'VIA MEND FAIL: .*no place within 0 nm' $(LOGS)/via_mend_bad.log \
+	  && test ! -e $(BUILD)/via_mend_bad.odb && grep 'VIA MEND FAIL' $(LOGS)/via_mend_bad.log
+
 # Final database, DEF, netlist and parasitics
-$(BUILD)/final.odb: $(STAMPS)/finish $(BUILD)/6_5_route_swap.odb
+$(BUILD)/final.odb: $(STAMPS)/finish $(BUILD)/6_6_via_mend.odb
 	$(call TIMED,finish) $(OPENROAD) flow/finish.tcl > $(LOGS)/7_finish.log 2>&1
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;

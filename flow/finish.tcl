@@ -1,7 +1,7 @@
 # Finish: fill, final database, DEF and netlist, then extracted parasitics and timing at both corners
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_design $build/6_5_route_swap.odb
+read_design $build/6_6_via_mend.odb
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports test_mode]
 
