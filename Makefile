@@ -288,7 +288,7 @@ ci-flow: $(BUILD)/4_place.odb
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: model-check ci-flow check-floorplan check-floorplan-bad early scan-sim scan-sim-bad xcheck-rtl \
-  xcheck-bad staging-latency staging-latency-bad
+  xcheck-bad staging-latency staging-latency-bad drc-full-bad
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j $(THREADS) \
 	  --out build/signoff/$(DESIGN).ci
 
