@@ -36,46 +36,55 @@ drc-windows-bad: $(BUILD)/final.gds
 	  && grep -q 'no_clips: 0 clips, the draw ran on 65' $(DRC_DRAWS)/windows_bad.txt \
 	  && grep -qx 'DRC WINDOWS FAIL' $(DRC_DRAWS)/windows_bad.txt || (cat $(DRC_DRAWS)/windows_bad.txt; exit 1)
 
-# The flow's deck over the whole die of each revision, in one KLayout run a revision, and
-# each report judged against the rules that sign-off's draws on that database do not judge
+# The flow's deck over the whole die of each revision, in tiles (scripts/drc_full.py says
+# why and how), and each revision judged against the rules that sign-off's draws on that
+# database do not judge
 DRC_FULL := build/drc_full
 DRC_DECK := $(PLATFORM)/drc/asap7.lydrc
+DRC_FULL_JOBS ?= 12
 
 .PHONY: drc-full drc-full-bad
 
-drc-full: $(DRC_FULL)/base.lyrdb $(DRC_FULL)/eco.lyrdb
+drc-full: $(DRC_FULL)/base/done $(DRC_FULL)/eco/done
 	status=0; \
-	$(PYTHON_EXE) scripts/drc_full.py --report $(DRC_FULL)/base.lyrdb --log $(DRC_FULL)/base.log \
+	$(PYTHON_EXE) scripts/drc_full.py judge --tiles $(DRC_FULL)/base \
 	  build/signoff/$(DESIGN) $(dir $(wildcard $(DRC_DRAWS)/base_seed*/report.json)) \
 	  | tee $(DRC_FULL)/base.txt || status=1; \
-	$(PYTHON_EXE) scripts/drc_full.py --report $(DRC_FULL)/eco.lyrdb --log $(DRC_FULL)/eco.log \
+	$(PYTHON_EXE) scripts/drc_full.py judge --tiles $(DRC_FULL)/eco \
 	  build/signoff/$(DESIGN)-eco $(dir $(wildcard $(DRC_DRAWS)/eco_seed*/report.json)) \
 	  | tee $(DRC_FULL)/eco.txt || status=1; \
 	exit $$status
 
-$(DRC_FULL)/base.lyrdb: $(BUILD)/final.gds
-	@mkdir -p $(@D)
-	/usr/bin/time -f "drc_full_base %e s" -a -o $(DRC_FULL)/times.txt \
-	  klayout -b -r $(DRC_DECK) -rd in_gds=$< -rd report_file=$@.part > $(DRC_FULL)/base.log 2>&1
-	mv $@.part $@
+# One deck run a tile, DRC_FULL_JOBS at a time; a tile's log must end with the deck's
+# last line, which the judge reads.
+DRC_TILES = rm -rf $(2) && $(PYTHON_EXE) scripts/drc_full.py clip --gds $(1) --out $(2) && \
+  start=$$(date +%s) && \
+  ls $(2)/tile_*.gds | sed 's/\.gds$$//' | xargs -P $(DRC_FULL_JOBS) -I{} \
+    sh -c 'klayout -b -r $(DRC_DECK) -rd in_gds={}.gds -rd report_file={}.lyrdb > {}.log 2>&1' ; \
+  echo "$(notdir $(2)) tiles: $$(( $$(date +%s) - start )) s at $(DRC_FULL_JOBS) jobs" >> $(DRC_FULL)/times.txt && \
+  touch $(2)/done
 
-$(DRC_FULL)/eco.lyrdb: $(ECO_FINAL)/final.gds
-	@mkdir -p $(@D)
-	/usr/bin/time -f "drc_full_eco %e s" -a -o $(DRC_FULL)/times.txt \
-	  klayout -b -r $(DRC_DECK) -rd in_gds=$< -rd report_file=$@.part > $(DRC_FULL)/eco.log 2>&1
-	mv $@.part $@
+$(DRC_FULL)/base/done: $(BUILD)/final.gds scripts/drc_full.py
+	@mkdir -p $(DRC_FULL)
+	$(call DRC_TILES,$<,$(DRC_FULL)/base)
 
-# The script must reject a report with a judged marker, a deck that did not finish, and
-# a draw that it cannot read; the sound case, with markers only in a rule that its draw
-# lists without failing, must pass.
+$(DRC_FULL)/eco/done: $(ECO_FINAL)/final.gds scripts/drc_full.py
+	@mkdir -p $(DRC_FULL)
+	$(call DRC_TILES,$<,$(DRC_FULL)/eco)
+
+# The judge must reject a judged marker in a tile's core, a tile whose deck did not
+# finish, a tile without a report and a draw that it cannot read; the sound case, with
+# markers only in a rule that its draw lists without failing and a judged marker in the
+# halo, must pass.
 DRC_FULL_CASES := tests/cases/drc_full
 drc-full-bad:
 	@mkdir -p $(DRC_FULL)
-	$(PYTHON_EXE) scripts/drc_full.py --report $(DRC_FULL_CASES)/sound.lyrdb --log $(DRC_FULL_CASES)/finished.log \
-	  $(DRC_FULL_CASES)/draw > $(DRC_FULL)/bad_sound.txt 2>&1 || (cat $(DRC_FULL)/bad_sound.txt; exit 1)
-	$(PYTHON_EXE) scripts/drc_full.py --report $(DRC_FULL_CASES)/judged.lyrdb --log $(DRC_FULL_CASES)/unfinished.log \
-	  $(DRC_FULL_CASES)/draw $(DRC_FULL_CASES)/no_draw > $(DRC_FULL)/bad.txt 2>&1; test $$? -eq 1 \
-	  && grep -q 'FAIL rule V1.S.2: 1 markers' $(DRC_FULL)/bad.txt \
-	  && grep -q 'unfinished.log: the deck did not finish' $(DRC_FULL)/bad.txt \
+	$(PYTHON_EXE) scripts/drc_full.py judge --tiles $(DRC_FULL_CASES)/sound $(DRC_FULL_CASES)/draw \
+	  > $(DRC_FULL)/bad_sound.txt 2>&1 || (cat $(DRC_FULL)/bad_sound.txt; exit 1)
+	$(PYTHON_EXE) scripts/drc_full.py judge --tiles $(DRC_FULL_CASES)/bad $(DRC_FULL_CASES)/draw \
+	  $(DRC_FULL_CASES)/no_draw > $(DRC_FULL)/bad.txt 2>&1; test $$? -eq 1 \
+	  && grep -q 'FAIL rule V1.S.2: 1 markers, at (2.010, 2.718)' $(DRC_FULL)/bad.txt \
+	  && grep -q 'tile_1.log: the deck did not finish' $(DRC_FULL)/bad.txt \
+	  && grep -q 'tile_2: No such file' $(DRC_FULL)/bad.txt \
 	  && grep -q 'no_draw: .*No such file' $(DRC_FULL)/bad.txt \
 	  && grep -qx 'DRC FULL FAIL' $(DRC_FULL)/bad.txt || (cat $(DRC_FULL)/bad.txt; exit 1)
