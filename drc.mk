@@ -59,7 +59,7 @@ drc-full: $(DRC_FULL)/base/done $(DRC_FULL)/eco/done
 # last line, which the judge reads.
 DRC_TILES = rm -rf $(2) && $(PYTHON_EXE) scripts/drc_full.py clip --gds $(1) --out $(2) && \
   start=$$(date +%s) && \
-  ls $(2)/tile_*.gds | sed 's/\.gds$$//' | xargs -P $(DRC_FULL_JOBS) -I{} \
+  ls $(abspath $(2))/tile_*.gds | sed 's/\.gds$$//' | xargs -P $(DRC_FULL_JOBS) -I{} \
     sh -c 'klayout -b -r $(DRC_DECK) -rd in_gds={}.gds -rd report_file={}.lyrdb > {}.log 2>&1' ; \
   echo "$(notdir $(2)) tiles: $$(( $$(date +%s) - start )) s at $(DRC_FULL_JOBS) jobs" >> $(DRC_FULL)/times.txt && \
   touch $(2)/done

@@ -6,7 +6,8 @@ deck took over 12 GB and had not passed a third of its rules after 70 minutes on
 block, so this check cuts the die into tiles instead:
 
   clip   cuts the GDS into tiles of about 20 um, each with a halo of 1 um of the layout
-         around it, flattened, and lists each tile's core in tiles.json;
+         around it and every tap cell within 31 um (the latch-up rule looks for a tap
+         30 um away), flattened, and lists each tile's core in tiles.json;
   judge  reads the deck's report on every tile and keeps the markers whose centre lies
          in that tile's core, so that each place of the die counts once and the cut
          shapes at a tile's edge, which lie in the halo, count nowhere.
@@ -36,6 +37,7 @@ import xml.etree.ElementTree as ET
 
 TILE_UM = 20.0
 HALO_UM = 1.0
+LATCH_UP_UM = 31.0   # the deck's latch-up reach, 30 um, and a margin
 
 failures = []
 
@@ -55,6 +57,12 @@ def clip(gds, out):
     rows = max(1, math.ceil(die.height() / TILE_UM))
     width, height = die.width() / columns, die.height() / rows
     os.makedirs(out, exist_ok=True)
+    tap_names = [c.name for c in layout.each_cell() if c.name.startswith('TAPCELL')]
+    if len(tap_names) != 1:
+        raise SystemExit(f'{gds}: tap cells {tap_names}, not one')
+    tap_name = tap_names[0]
+    tap_index = layout.cell(tap_name).cell_index()
+    taps = [(inst.dcplx_trans, inst.dbbox()) for inst in top.each_inst() if inst.cell_index == tap_index]
     tiles = []
     for row in range(rows):
         for column in range(columns):
@@ -67,6 +75,18 @@ def clip(gds, out):
             tile.dbu = layout.dbu
             cell = tile.create_cell(top.name)
             cell.copy_tree(layout.cell(piece))
+            # Latch-up (ACTIVE.LUP.1) looks for a tap within 30 um, further than the
+            # halo reaches, so every tap cell within that distance of the clip that the
+            # clip cut or left out comes in whole; a part that the clip kept as well only
+            # doubles shapes that the deck merges.
+            reach = region.enlarged(db.DVector(LATCH_UP_UM, LATCH_UP_UM))
+            wanted = [(trans, box) for trans, box in taps
+                      if box.overlaps(reach) and not box.inside(region)]
+            if wanted:
+                tap = tile.create_cell(tap_name + '_tile')
+                tap.copy_tree(layout.cell(tap_index))
+                for trans, _ in wanted:
+                    cell.insert(db.DCellInstArray(tap.cell_index(), trans))
             cell.flatten(True)
             tile.write(os.path.join(out, name + '.gds'))
             layout.prune_cell(piece, -1)   # with its children that nothing else uses
@@ -74,7 +94,8 @@ def clip(gds, out):
     with open(os.path.join(out, 'tiles.json'), 'w') as channel:
         json.dump({'gds': gds, 'die': [die.left, die.bottom, die.right, die.top],
                    'tile_um': TILE_UM, 'halo_um': HALO_UM, 'tiles': tiles}, channel, indent=1)
-    print(f'{len(tiles)} tiles of {width:.2f} x {height:.2f} um with a halo of {HALO_UM} um in {out}')
+    print(f'{len(tiles)} tiles of {width:.2f} x {height:.2f} um with a halo of {HALO_UM} um in {out}, '
+          f'with the {len(taps)} tap cells within {LATCH_UP_UM} um of each')
     return 0
 
 
