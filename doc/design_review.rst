@@ -201,14 +201,15 @@ sign-off runs of run 14. The intro's columns apply, with the flow run that cover
      - ``make scan-enable``, flow run 14
    * - LF-5
      - Sign-off's DRC checks 65 of the die's 325 windows a draw, so most of the die went
-       unchecked by the deck in any one run.
+       unchecked by the deck in any one run, and further draws add ever fewer windows.
      - moderate
-     - ``make drc-draws`` runs further seeds on both revisions and ``make drc-windows``
-       places each draw's clips on the die and lists the union.
-     - open: on flow run 14's base, ten draws covered 221 of 325 windows, and three of
-       them found one ``V1.S.2`` marker each on a clock net (two places), which the
-       sign-off draw misses; the refresh revision's two draws covered 110
-       (``runs/drc_windows_run14.txt``); the markers stand in ``signoff/pending``
+     - ``make drc-draws`` runs further seeds and ``make drc-windows`` lists the union.
+       ``make drc-full`` runs the same deck over the whole die of each revision in 91
+       flattened tiles with a 1 um halo and fails on a marker of any rule that sign-off's
+       draws judge; the draws' window coverage stands in ``signoff/pending`` as a tool
+       row.
+     - flow run 15 (``runs/drc_full_run15.txt``); on run 14's base ten draws had covered
+       221 windows (``runs/drc_windows_run14.txt``)
    * - LF-6
      - The repair stage on the routed block buffered one net that was 3.8 ps over its
        slew bar (317.4 ps against 313.6, an ``AO21x1`` driving 73 um), and that one cell
@@ -220,8 +221,21 @@ sign-off runs of run 14. The intro's columns apply, with the flow run that cover
    * - LF-7
      - Sign-off's ``electrical`` check does not apply the constraints' clock transition
        limit: with ``set_max_transition -clock_path`` lowered to 20 ps it still passed
-       run 14's base at every corner.
+       run 14's base at every corner, and run 15's.
      - moderate
      - ``make macro-clocks`` holds every clock net to the 100 ps limit and fails above
        it (seen to fail at 20 ps); the case stands in ``signoff/pending``.
-     - open; flow run 14
+     - open; flow runs 14 and 15
+   * - LF-8
+     - The detailed router placed a V1 cut on the ``CLK`` pin of two ``ICGx8DC`` clock
+       gates 18.4 nm corner to corner from the cell's own V1 cut under its M2 pin strap.
+       The technology LEF gives V1 one spacing of 18 nm, which the router keeps; the
+       deck's ``V1.S.2`` wants 23 nm at the corners. Wider DRC draws found both on run
+       14's clock nets.
+     - serious
+     - A via-mend stage after the threshold swaps (``flow/via_mend.py``, also after
+       each ECO round) holds every routed VIA12 to every V1 cut around it and moves a
+       cut that breaks 18 nm aligned or 23 nm at the corners along its M2 track, to
+       30 nm or aligned, inside the net's own M2 and on the same pin's M1.
+     - flow run 15: two cuts moved (+20 and -22 nm), none left; the sign-off draws that
+       failed on run 14 (seeds 4, 7 and 8) pass

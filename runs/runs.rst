@@ -49,7 +49,11 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 13   3      55,205  11,851  detailed   -10.5     --        +2.3       0         0      --          Clock pin buffer and scan enable tree (flow_run13.rst)
 14   3      55,205  11,851  repair     +10.4     0         +2.3       --        0      --          One detailed route, both revisions signed off (flow_run14.rst)
 14   3      55,205  11,851  sign-off   +10.4     0         +2.3       --        0      16,779      One detailed route, both revisions signed off (flow_run14.rst)
+15   3      55,205  11,851  sign-off   +10.4     0         +2.3       --        0      16,779      V1 cuts mended, DRC over the whole die (flow_run15.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
+
+Run 15 goes on from run 14's threshold swaps with the via-mend stage, which moved two V1
+cuts that broke the deck's corner spacing; every sign-off figure is as in run 14.
 
 Run 14 shares its stages up to the routed extraction with run 13 and goes on from there
 with a repair stage that adds no cell, so the block has one detailed route. Its repair

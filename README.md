@@ -10,23 +10,24 @@ for 1.00 GHz (launch part) and closed at 1.04 GHz by timing ECO (refresh part).
 ![routed layout, filler cells left out](runs/final_run14.png)
 
 The picture is the final base database of flow run 14 (filler cells left out, macros in
-tan, scan and signal pins in red). Earlier runs' pictures are `runs/final_run11.png`,
-`runs/final.png` (run 7) and `runs/final_run10_diag.png`.
+tan, scan and signal pins in red); run 15's differs from it only by two V1 cuts moved by
+about 20 nm, which do not show at this scale. Earlier runs' pictures are
+`runs/final_run11.png`, `runs/final.png` (run 7) and `runs/final_run10_diag.png`.
 
 ## Targets and results
 
-Figures come from flow run 14 and its two sign-off runs. Run 14 is `make signoff
-RECORD=1` in a clean checkout of commit 51f50a9. Its stages from synthesis to the routed
-extraction were built from an empty `build/` in a clean checkout of commit aed7821 (flow
-run 13), and the repair, threshold-swap and finish stages by `make finish` in a clean
-checkout of commit a7ec571. Each stage's stamp (a hash of its scripts, settings and the
-stamp of the stage before) is the same in 51f50a9, so `make` went on from the hand-off
-views. The record is [runs/flow_run14.rst](runs/flow_run14.rst), the sign-off excerpts
-are `runs/signoff_run14.txt` and `runs/signoff_eco_run14.txt`, the ECO round's timing
-summary is `runs/eco_round1_summary_run14.txt`, and the figures are in
-`runs/signoff.csv`. All flow runs are listed in [runs/runs.rst](runs/runs.rst).
+Figures come from flow run 15 and its two sign-off runs. Run 15 is `make finish` and then
+`make signoff RECORD=1` in one clean checkout of commit c8b8e04, over the build cache of
+flow run 14: every stage up to the threshold swaps kept run 14's stamp (a hash of its
+scripts, settings and the stamp of the stage before), so make began at the new via-mend
+stage. Every recorded figure came out as in run 14. The record is
+[runs/flow_run15.rst](runs/flow_run15.rst), the sign-off excerpts are
+`runs/signoff_run15.txt` and `runs/signoff_eco_run15.txt`, the ECO round's timing
+summary is `runs/eco_round1_summary_run15.txt`, the whole-die DRC is
+`runs/drc_full_run15.txt`, and the figures are in `runs/signoff.csv`. All flow runs are
+listed in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | base, 1.00 GHz (flow run 14, commit 51f50a9) | refresh, 1.04 GHz, 0.962 ns (flow run 14, ECO round 1) |
+| target | specification | base, 1.00 GHz (flow run 15, commit c8b8e04) | refresh, 1.04 GHz, 0.962 ns (flow run 15, ECO round 1) |
 | --- | --- | --- | --- |
 | factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 (bench `workload`, sign-off goal) | same RTL and netlist logic |
 | latency, acceptance to first staging write | at most 18 cycles | 15 cycles to the first staging-macro write enable on the RTL (`make staging-latency`); first output beat 21 cycles after acceptance, against a derived 24 (bench `workload`) | same |
@@ -40,29 +41,28 @@ summary is `runs/eco_round1_summary_run14.txt`, and the figures are in
 | clock slew at register pins, TT | at most 60 ps | 39.9 ps (run 11: 52.6) | 39.9 ps |
 | clock nets, every corner | at most 100 ps (constraints, derived in the specification) | 70.4 ps at worst at SS; SRAM clock pins 32.8 to 37.5 ps, the worst `u_port2.u_index_ram.u_macro/wclk` (run 11: five at 233 to 235) (`make macro-clocks`) | clock tree frozen |
 | signal slew, capacitance | kit limits | worst slew 306.9 ps at SS (limit 320), no pin over | same |
-| global-route overflow, router markers | none | 0; 0 markers after seven passes of the one detailed route | no net routed again |
-| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,619 markers in 17 stock rules, on 65 of 325 windows. Ten draws cover 221 windows; three of them find one `V1.S.2` marker each, at two places on clock nets (open, below). LVS clean | sign-off's draw passes; two draws cover 110 windows, one finds the same `V1.S.2` marker |
+| global-route overflow, router markers | none | 0; 0 markers after seven passes of the one detailed route; two V1 cuts then moved by the via mend | no net routed again; the mend moved no cut |
+| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,619 markers in 17 stock rules, on 65 of 325 windows; seeds 4, 7 and 8, which found `V1.S.2` on run 14, pass. Whole die (`make drc-full`, 91 tiles): 0 markers in judged rules, 121,878 in the 17 rules sign-off does not judge. LVS clean | sign-off's draw passes; whole die: 0 in judged rules |
 | static IR drop per rail | at most 3% | 1.82% (VDD), 1.93% (VSS, 13.5 mV) | 1.86% and 1.97% |
 | power at the workload, TT | | 65.9 mW | 67.4 mW |
 | ECO changes per round | 3% added or resized, 5% moved | | 81 threshold swaps (0.11% of 70,632), none added, none moved; `frozen` finds no change of ports, logic, clock tree, pins or outline |
 
 ## Status
 
-Both revisions are signed off by flow run 14: `SIGNOFF PASS tess_out: 28 passed` and
-`SIGNOFF PASS tess_out-eco: 29 passed`. Wider DRC draws than sign-off's own found a
-violation on two clock-net cuts, which stays open (below). The checks that did not apply were `frozen` (base
+Both revisions are signed off by flow run 15: `SIGNOFF PASS tess_out: 28 passed` and
+`SIGNOFF PASS tess_out-eco: 29 passed`. The checks that did not apply were `frozen` (base
 only), `antenna` (no antenna rules in the kit), `rebuilt` and `levels` (no hardened
 sub-block), `faults` (none listed) and `record` (figures written, not compared). The
 project's own checks on the final netlist passed in the same run: the scan shift through
 all 16 chains, the four-state reset check, the SLVT share, the floorplan targets, clock
 arrivals over all registers, the clock transition on every clock net and the scan enable
 tree. `make check-views` read every view of both revisions back against its database.
-`signoff run --release` on both databases, in a clean checkout of commit 75c0ad5, compared
-every figure with `runs/signoff.csv` and ended `SIGNOFF PASS tess_out: 29 passed` and
-`SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run14.txt`).
+`signoff run --release` on both databases, in the same checkout of commit c8b8e04,
+compared every figure with `runs/signoff.csv` and ended `SIGNOFF PASS tess_out: 29
+passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run15.txt`).
 `signoff/pending` holds three rows of the project's own, under which sign-off's default
-run fails nothing: the tool row on the clock transition limit, the DRC markers and the
-staging-write latency (all below).
+run fails nothing: two tool rows (the clock transition limit and the DRC window
+coverage) and the staging-write latency (all below).
 
 Closed:
 - the specification, the interface and the review table, with the layout findings; each
@@ -73,7 +73,7 @@ Closed:
   coverage 99.9% of lines and 99.8% of branches; mutants 27 of 30 and 18 of 20 in
   control logic
 - constraints of both modes and the flow from synthesis to GDS, with one detailed route:
-  the repair stage on the routed block added no cell in run 14, since a net over the slew
+  the repair stage on the routed block added no cell in runs 14 and 15, since a net over the slew
   bar first gets its driver's SLVT twin (`flow/route_repair.tcl`)
 - gated macro clocks: each SRAM wrapper's gate is an `ICGx8DC` placed beside its macro's
   clock pin, every clock net is held to 100 ps, and a `BUFx16f` beside the `clk` pin
@@ -81,16 +81,27 @@ Closed:
 - the scan enable as a placed buffer tree from the west pin: 586 buffers, every one of
   its 12,041 loads five buffers deep, 295.9 to 365.8 ps of insertion delay at SS and a
   worst slew of 144.6 ps in shift mode (`make scan-enable`)
-- the 1.04 GHz revision: ECO round 1 of 81 threshold swaps on run 14's base, made on a
+- the 1.04 GHz revision: ECO round 1 of 81 threshold swaps on run 15's base, made on a
   copy of the base with every wire kept, and signed off at 0.962 ns; its timing summary
   covers both modes at SS, TT and FF and the five worst setup paths
 - hand-off views of both revisions, each read back by `make check-views`
+- the `V1.S.2` violations that wider DRC draws found on run 14 (a router cut 18.4 nm
+  corner to corner from a clock gate's own V1 cut, at two places): the via-mend stage
+  (`flow/via_mend.py`) holds every routed VIA12 to every V1 cut around it and moved those
+  two cuts, by +20 and -22 nm; the draws that had failed (seeds 4, 7 and 8) pass on run
+  15's base. `make via-mend-bad` shows the stage failing where it may not move a cut.
+- DRC over the whole die: `make drc-full` runs the flow's deck on 91 flattened tiles of
+  each revision (a 1 um halo, and every tap cell within 31 um for the latch-up rule) and
+  judges each marker in the tile whose core holds it, against the rules that sign-off's
+  draws on the same database judge. Both revisions of run 15 have no marker in a judged
+  rule (`runs/drc_full_run15.txt`); on a clip of run 14's layout the same judge finds the
+  `V1.S.2` marker. `drc-full-bad` must reject bad reports.
 - the block is one flat level, so no flat-timing script across a hierarchy is needed
 
 Open:
 - sign-off's `electrical` check does not apply the constraints' clock transition limit
   (`set_max_transition -clock_path`): with that limit lowered to 20 ps in a scratch copy
-  of both SDCs it still passed run 14's base at every corner. The row
+  of both SDCs it still passed run 14's base at every corner, and run 15's when tried again. The row
   `clock_path_limit` in `signoff/pending` says so, and `make macro-clocks`, which fails
   above the limit (seen to fail at 20 ps), stands in for it.
 - the global-route hold margins (12 ps, 18 ps at SRAM inputs) are unchanged. The study
@@ -100,36 +111,27 @@ Open:
   the hold spread but widen the setup spread, and a per-net figure was not tried
   (`runs/hold_correlation_run13.rst`). Scan shift `SI` paths take 6,748 of the 9,805
   hold buffers at global route (1,001 um2, 9.5% of the standard-cell area).
-- DRC over the whole die is not reached, and the wider draws found a violation that the
-  sign-off draw misses. Sign-off's DRC runs the deck on 65 of the die's 325 windows a
-  draw, favouring those with more wires. On run 14's base, the sign-off run and nine
-  further draws (seeds 1 to 8 and 13, each the command that `make drc-draws` runs, at
-  `-j 3`) checked 221 windows; on the refresh revision, the sign-off run and seed 4
-  checked 110 (`make drc-windows`,
-  `runs/drc_windows_run14.txt`). Seeds 4, 7 and 8 fail rule `V1.S.2` (corner-to-corner
-  spacing of two V1 cuts with M2 end-caps, 23 nm) with one marker each: at (42.01, 54.71)
-  um on a V1 of the clock leaf net `clknet_leaf_2_clk`, and at (171.61, 119.71) um on one
-  of `clock_split_2_net`. Both nets keep their wires from the first detailed route, whose
-  router reported 0 markers, which suggests that the router does not hold this rule. The same marker is
-  in the refresh revision (seed 4). It is not mended in this release, and 104 windows of
-  the base have not been checked (row `drc_clock_via_spacing` in `signoff/pending`).
+- sign-off's DRC windows do not reach the whole die: it runs the deck on 65 of 325
+  windows a draw and favours windows with more wires, and on run 14's base ten draws
+  covered 221 windows, the last three adding 3, 2 and 3 (`runs/drc_windows_run14.txt`).
+  The row `drc_window_coverage` in `signoff/pending` says so, and `make drc-full`, the
+  same deck over the whole die in tiles, stands in for it.
 
 RTL freeze: the RTL is frozen as of commit 4237b36, its last change, which main took in
 by commit 97a8313. The changes after the earlier freeze (commit 2fde395) each have their
 reason from the `rtl` check's report (`runs/rtl_check.rst`). A later RTL change needs a
 reason from a report, a review or a failing test.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the base at 1.00 GHz and the refresh at 1.04 GHz of flow run 14, with
+Release 1.1 is the base at 1.00 GHz and the refresh at 1.04 GHz of flow run 15, with
 both revisions' views (GDS, abstract LEF, Liberty at the slow and fast corners under the
 revision's own constraints, netlist with scan, SPEF and the SDC of both modes), the
 integration notes in [doc/integration.rst](doc/integration.rst), and the ECO round's
-timing summary. [CHANGES.rst](CHANGES.rst) names the commit of its figures. What is closed
-and open is listed above, and the known weaknesses below. Note that the base carries two
-`V1.S.2` markers on clock-net cuts that wider DRC draws found outside sign-off's own draw
-(Open, above). The refresh revision keeps every wire of the base, and its one wider draw
-found the first of them.
+timing summary. It mends the two `V1.S.2` violations that release 1.0 (flow run 14)
+carried; every signed-off figure is as in 1.0. [CHANGES.rst](CHANGES.rst) names the
+commit of its figures. What is closed and open is listed above, and the known weaknesses
+below.
 
 Equivalence is proved in two steps. Sign-off's `equiv` proves each revision's netlist
 equal to the synthesised netlist of the frozen RTL (with `scan_en` at 0). Its `rtl` check
@@ -139,10 +141,13 @@ cycles. Neither revision is proved equal to the RTL at those points.
 
 ## Known weaknesses
 
-- Two `V1.S.2` markers (V1 cuts of the clock nets `clknet_leaf_2_clk` and
-  `clock_split_2_net`, one marker each) lie outside sign-off's DRC draw and were found by
-  further draws; 104 of the base's 325 windows have never been checked by the deck. The
-  cause is not established beyond the router's 0 markers on the same wires.
+- The detailed router keeps V1 to the technology LEF's single spacing of 18 nm, not to
+  the deck's 23 nm at the corners, so every route relies on the via-mend stage, which
+  moves a cut only along its M2 track and within 60 nm, and fails the flow where it
+  cannot. Run 15 needed two moves.
+- The whole-die DRC is the project's own run of the flow's deck, in 91 flattened tiles
+  with a 1 um halo; a marker counts in the tile whose core holds its centre. Sign-off's
+  own DRC still checks 65 windows a draw.
 - The global-route hold margins rest on the kit's layer estimate, which reads M2 55%
   more resistive than extraction and the tree's trunk nets 31% more capacitive; the
   margins were not re-sized from the measured spread.
@@ -163,6 +168,10 @@ cycles. Neither revision is proved equal to the RTL at those points.
   mend, and hold buffers after routing have the same cost.
 - The SRAM timing views are typical only and carry twice the standard cells' derate, so
   every path through a macro is an estimate, as sign-off notes.
+- Run 15 is not a run from an empty `build/`: its stages up to the threshold swaps are
+  run 14's, whose stages up to the routed extraction are run 13's (an empty build of
+  commit aed7821). Every stage's stamp is the same in c8b8e04, so they come from the same
+  inputs, but no single `make signoff` from an empty build has made release 1.1.
 - From an empty `build/` the flow took about 3.3 hours to the routed extraction on the
   machine of runs 13 and 14 (global route 50 minutes, detailed route two hours), and the
   sign-off runs and ECO round about 70 minutes more. Run 14 was therefore made in three
@@ -203,13 +212,14 @@ in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 | --- | --- |
 | `make ci` | the test command: model checks, synthesis through placement with its checks, floorplan and scan targets, early sign-off, scan shift and four-state checks, and sign-off of the bench, coverage and mutants |
 | `make place` | synthesis, floorplan, power grid, scan and placement under `build/tess_out/` |
-| `make route` | the clock tree, global and detailed routing, repair on the routed block and threshold swaps (`build/tess_out/6_5_route_swap.odb`) |
+| `make route` | the clock tree, global and detailed routing, repair on the routed block, threshold swaps and the via mend (`build/tess_out/6_6_via_mend.odb`) |
 | `make finish` | fill, the final database, DEF, netlist, parasitics, GDS and layout picture |
 | `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run, the project's own checks on the final netlist, the ECO rounds with their timing summary and sign-off run, the refresh revision's views, and the read-back of both revisions' views; `RECORD=1` writes the runs' figures to `runs/signoff.csv` |
 | `make eco` | the timing ECO rounds of the 1.04 GHz revision on the routed base |
 | `make views`, `make views-eco` | the hand-off views of the base and of the refresh revision |
 | `make check-views` | reads every view of both revisions back against its database (`check-views-bad` must reject broken views) |
 | `make drc-draws`, `make drc-windows` | further seeds of sign-off's DRC on both revisions (`DRC_SEEDS`), and the union of windows that the draws have checked |
+| `make drc-full` | the flow's DRC deck over the whole die of both revisions in tiles, judged against the rules that sign-off's draws judge (`drc-full-bad`, in `make ci`, must reject bad reports) |
 | `make macro-clocks` | slew on every clock net against the constraints' clock limit, and each SRAM clock pin's slew and arrival against the registers that launch into and capture from it |
 | `make scan-enable` | the scan enable tree in shift mode: depth, insertion delay and slew at every load |
 | `make staging-latency` | acceptance to the first staging-macro write on the RTL, with a probe bound into the bench |
