@@ -10,8 +10,8 @@ for 1.00 GHz (launch part) and closed at 1.04 GHz by timing ECO (refresh part).
 ![routed layout, filler cells left out](runs/final_run14.png)
 
 The picture is the final base database of flow run 14 (filler cells left out, macros in
-tan, scan and signal pins in red); run 15's differs from it only by two V1 cuts moved by
-about 20 nm, which do not show at this scale. Earlier runs' pictures are
+tan, scan and signal pins in red). Run 15's layout differs from it only by two V1 cuts
+moved by about 20 nm, and the flow's picture of run 15 is the same file byte for byte. Earlier runs' pictures are
 `runs/final_run11.png`, `runs/final.png` (run 7) and `runs/final_run10_diag.png`.
 
 ## Targets and results
