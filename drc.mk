@@ -76,9 +76,11 @@ $(DRC_FULL)/eco/done: $(ECO_FINAL)/final.gds scripts/drc_full.py
 # finish, a tile without a report and a draw that it cannot read; the sound case, with
 # markers only in a rule that its draw lists without failing and a judged marker in the
 # halo, must pass.
-DRC_FULL_CASES := tests/cases/drc_full
+# The cases are written by tests/cases/drc_full/make_cases.py at each run.
+DRC_FULL_CASES := $(DRC_FULL)/cases
 drc-full-bad:
 	@mkdir -p $(DRC_FULL)
+	rm -rf $(DRC_FULL_CASES) && python3 tests/cases/drc_full/make_cases.py $(DRC_FULL_CASES)
 	$(PYTHON_EXE) scripts/drc_full.py judge --tiles $(DRC_FULL_CASES)/sound $(DRC_FULL_CASES)/draw \
 	  > $(DRC_FULL)/bad_sound.txt 2>&1 || (cat $(DRC_FULL)/bad_sound.txt; exit 1)
 	$(PYTHON_EXE) scripts/drc_full.py judge --tiles $(DRC_FULL_CASES)/bad $(DRC_FULL_CASES)/draw \

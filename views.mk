@@ -72,12 +72,14 @@ check-views: $(KIT_LIBS)
 # The check must reject a copy of the base views with scan_en taken out of the LEF and
 # the slow Liberty model, two stream pins swapped and the outline grown in the LEF, and hand-made SPEF cases that leave a net out, name a net like
 # an instance, or hold a construct it does not parse. The sound hand-made case must pass.
-SPEF_CASES := tests/cases/view_spef
+# The SPEF cases are written by tests/cases/view_spef/make_cases.py at each run.
+SPEF_CASES := $(CHECK_VIEWS)/spef_cases
 CHECK_SPEF_CASE = $(PYTHON_EXE) scripts/check_views.py check --parts spef --design tiny --views $(SPEF_CASES)/$(1) \
   --work $(CHECK_VIEWS)/spef_$(1) > $(CHECK_VIEWS)/spef_$(1).txt 2>&1
 
 check-views-bad: $(KIT_LIBS)
 	@mkdir -p $(CHECK_VIEWS)
+	rm -rf $(SPEF_CASES) && python3 tests/cases/view_spef/make_cases.py $(SPEF_CASES)
 	$(PYTHON_EXE) scripts/check_views.py break --views $(VIEWS) --out $(CHECK_VIEWS)/broken_views --pin scan_en \
 	  --swap 'batch0_data[0]' 'batch0_data[1]'
 	$(PYTHON_EXE) scripts/check_views.py check --views $(CHECK_VIEWS)/broken_views --database $(BUILD)/final.odb \

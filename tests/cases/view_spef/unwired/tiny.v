@@ -1,1 +1,0 @@
-../good/tiny.v
