@@ -50,7 +50,17 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 14   3      55,205  11,851  repair     +10.4     0         +2.3       --        0      --          One detailed route, both revisions signed off (flow_run14.rst)
 14   3      55,205  11,851  sign-off   +10.4     0         +2.3       --        0      16,779      One detailed route, both revisions signed off (flow_run14.rst)
 15   3      55,205  11,851  sign-off   +10.4     0         +2.3       --        0      16,779      V1 cuts mended, DRC over the whole die (flow_run15.rst)
+16   3      55,205  11,851  placement  -21.1     -216.7    -14.2      --        --     14,851      Both revisions from an empty build (flow_run16.rst)
+16   3      55,205  11,851  clock      +11.3     0         +0.4       --        --     16,293      Both revisions from an empty build (flow_run16.rst)
+16   3      55,205  11,851  global     -17.1     -24.3     +10.5      0         --     --          Both revisions from an empty build (flow_run16.rst)
+16   3      55,205  11,851  detailed   -34.5     --        +1.2       0         0      --          Both revisions from an empty build (flow_run16.rst)
+16   3      55,205  11,851  repair     +11.7     0         +2.1       --        0      --          Both revisions from an empty build (flow_run16.rst)
+16   3      55,205  11,851  sign-off   +11.7     0         +2.1       --        0      16,776      Both revisions from an empty build (flow_run16.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
+
+Run 16 is one ``make signoff RECORD=1`` from an empty build of a commit whose stages'
+inputs are run 15's. Its placement mirrors one flip-flop otherwise than run 13's, so
+every stage after it is its own; both revisions passed sign-off.
 
 Run 15 goes on from run 14's threshold swaps with the via-mend stage, which moved two V1
 cuts that broke the deck's corner spacing; every sign-off figure is as in run 14.
