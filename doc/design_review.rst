@@ -191,9 +191,12 @@ sign-off runs of run 14. The intro's columns apply, with the flow run that cover
        clock skew: the kit's estimate gives M2 55% more resistance than extraction and
        the tree's trunk nets 31% more capacitance. Layer figures at the extraction's
        values narrow the hold spread but widen the setup spread, so the margins are
-       unchanged. Scan shift ``SI`` paths take 6,748 of 9,805 hold buffers.
-     - open (``runs/hold_correlation_run13.rst``); flow run 14's repair stage needed no
-       hold buffer
+       unchanged. Scan shift ``SI`` paths take 6,748 of 9,805 hold buffers. Against
+       the measured spread (10.6 ps at worst, 7.3 ps at SRAM inputs) the 12 ps margin
+       holds and the SRAM inputs' 6 ps more is not needed; without it the stage placed
+       116 fewer of 9,804 hold cells in a probe that was not routed.
+     - open (``runs/hold_correlation_run13.rst``, ``runs/hold_margin_probe.rst``);
+       the repair stage of flow runs 14 to 16 needed no hold buffer
    * - LF-4
      - The scan enable was a chain of 25 buffers.
      - minor
@@ -221,11 +224,11 @@ sign-off runs of run 14. The intro's columns apply, with the flow run that cover
    * - LF-7
      - Sign-off's ``electrical`` check does not apply the constraints' clock transition
        limit: with ``set_max_transition -clock_path`` lowered to 20 ps it still passed
-       run 14's base at every corner, and run 15's.
+       run 14's base at every corner, and runs 15's and 16's.
      - moderate
      - ``make macro-clocks`` holds every clock net to the 100 ps limit and fails above
        it (seen to fail at 20 ps); the case stands in ``signoff/pending``.
-     - open; flow runs 14 and 15
+     - open; flow runs 14 to 16
    * - LF-8
      - The detailed router placed a V1 cut on the ``CLK`` pin of two ``ICGx8DC`` clock
        gates 18.4 nm corner to corner from the cell's own V1 cut under its M2 pin strap.
@@ -238,4 +241,4 @@ sign-off runs of run 14. The intro's columns apply, with the flow run that cover
        cut that breaks 18 nm aligned or 23 nm at the corners along its M2 track, to
        30 nm or aligned, inside the net's own M2 and on the same pin's M1.
      - flow run 15: two cuts moved (+20 and -22 nm), none left; the sign-off draws that
-       failed on run 14 (seeds 4, 7 and 8) pass
+       failed on run 14 (seeds 4, 7 and 8) pass. Flow run 16: one cut moved, none left

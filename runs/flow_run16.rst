@@ -78,6 +78,15 @@ scan enable tree (586 buffers, five deep, 310.1 to 369.8 ps of insertion delay a
 worst slew 147.0 ps in shift mode). ``make check-views`` read every view of both
 revisions back against its database, and each ``-bad`` target failed as it should.
 
+``signoff run --release`` on both databases, in the same checkout of aafda30, compared
+every figure with ``signoff.csv`` and ended ``SIGNOFF PASS tess_out: 29 passed`` and
+``SIGNOFF PASS tess_out-eco: 30 passed`` (``signoff_release_run16.txt``).
+
+The tool row on the clock transition limit was tried again on run 16's base (signoff
+1.6d, as before): with the scratch SDCs that hold clock nets to 20 ps, ``signoff run
+--only electrical`` passed at every corner while the clock nets reach 70.1 ps, so the row
+stays and ``make macro-clocks`` stands in.
+
 The ECO round's timing summary is ``eco_round1_summary_run16.txt``: 69 threshold swaps,
 0.10% of the base's 70,608 cells with a signal pin against the 3% limit, none moved
 against 5%. The picture is ``final_run16.png``.

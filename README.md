@@ -7,49 +7,48 @@ lanes, and cuts them into batches of up to 32 vertices that leave on four 128-bi
 streams, one per shader array. It is one flat block in ASAP7 with 18 SRAM macros, built
 for 1.00 GHz (launch part) and closed at 1.04 GHz by timing ECO (refresh part).
 
-![routed layout, filler cells left out](runs/final_run14.png)
+![routed layout, filler cells left out](runs/final_run16.png)
 
-The picture is the final base database of flow run 14 (filler cells left out, macros in
-tan, scan and signal pins in red). Run 15's layout differs from it only by two V1 cuts
-moved by about 20 nm, and the flow's picture of run 15 is the same file byte for byte. Earlier runs' pictures are
-`runs/final_run11.png`, `runs/final.png` (run 7) and `runs/final_run10_diag.png`.
+The picture is the final base database of flow run 16 (filler cells left out, macros in
+tan, scan and signal pins in red). Earlier runs' pictures are `runs/final_run14.png`
+(runs 14 and 15), `runs/final_run11.png`, `runs/final.png` (run 7) and
+`runs/final_run10_diag.png`.
 
 ## Targets and results
 
-Figures come from flow run 15 and its two sign-off runs. Run 15 is `make finish` and then
-`make signoff RECORD=1` in one clean checkout of commit c8b8e04, over the build cache of
-flow run 14: every stage up to the threshold swaps kept run 14's stamp (a hash of its
-scripts, settings and the stamp of the stage before), so make began at the new via-mend
-stage. Every recorded figure came out as in run 14. The record is
-[runs/flow_run15.rst](runs/flow_run15.rst), the sign-off excerpts are
-`runs/signoff_run15.txt` and `runs/signoff_eco_run15.txt`, the ECO round's timing
-summary is `runs/eco_round1_summary_run15.txt`, the whole-die DRC is
-`runs/drc_full_run15.txt`, and the figures are in `runs/signoff.csv`. All flow runs are
-listed in [runs/runs.rst](runs/runs.rst).
+Figures come from flow run 16 and its two sign-off runs. Run 16 is one `make signoff
+RECORD=1` in a clean checkout of commit aafda30 with an empty `build/`: every stage from
+synthesis to GDS, both sign-off runs, ECO round 1, the project's own checks and the views
+of both revisions, in 4.4 hours. The record is [runs/flow_run16.rst](runs/flow_run16.rst),
+the sign-off excerpts are `runs/signoff_run16.txt` and `runs/signoff_eco_run16.txt`, the
+ECO round's timing summary is `runs/eco_round1_summary_run16.txt`, the project's clock
+and scan enable checks are `runs/clocks_run16.txt`, and the figures are in
+`runs/signoff.csv`. The whole-die DRC of flow run 15 is `runs/drc_full_run15.txt`. All
+flow runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | base, 1.00 GHz (flow run 15, commit c8b8e04) | refresh, 1.04 GHz, 0.962 ns (flow run 15, ECO round 1) |
+| target | specification | base, 1.00 GHz (flow run 16, commit aafda30) | refresh, 1.04 GHz, 0.962 ns (flow run 16, ECO round 1) |
 | --- | --- | --- | --- |
 | factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 (bench `workload`, sign-off goal) | same RTL and netlist logic |
 | latency, acceptance to first staging write | at most 18 cycles | 15 cycles to the first staging-macro write enable on the RTL (`make staging-latency`); first output beat 21 cycles after acceptance, against a derived 24 (bench `workload`) | same |
-| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205 by the synthesis log, 11,851 flip-flops; 70,614 placed in the final database | same, 81 of them swapped to SLVT |
+| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205 by the synthesis log, 11,851 flip-flops; 70,590 placed in the final database | same, 69 of them swapped to SLVT |
 | starting utilization, outline | 52%, 2:1, long edge south; die at most 29,300 um2 | 52.0%, die 241.92 x 120.96 um = 29,263 um2; 59.4% at the end | same outline (`frozen`) |
 | scan chains | 16, full scan | 16 of 740 or 741 flip-flops, all shift (`make scan-sim` on the final netlist) | same chains |
-| SLVT share of cells | at most 28% | 3.5% (2,470 of 70,614) | 3.6% (the 81 swaps are to SLVT: 2,551 of 70,614) |
-| setup at SS with OCV | no negative slack | +10.4 ps (TT +135.1, FF +192.4); shift +5.25 ns | +10.8 ps (TT +121.6, FF +176.5); shift +5.26 ns |
-| hold at SS, TT and FF | no negative slack | +13.7, +8.5 and +2.3 ps | +13.7, +8.5 and +2.3 ps |
-| port registers against the mean clock arrival | within 5% of the period | 31.8 ps at SS (limit 50), 21.0 at TT, 14.9 at FF | 31.8 ps at SS (limit 48.1) |
-| clock slew at register pins, TT | at most 60 ps | 39.9 ps (run 11: 52.6) | 39.9 ps |
-| clock nets, every corner | at most 100 ps (constraints, derived in the specification) | 70.4 ps at worst at SS; SRAM clock pins 32.8 to 37.5 ps, the worst `u_port2.u_index_ram.u_macro/wclk` (run 11: five at 233 to 235) (`make macro-clocks`) | clock tree frozen |
-| signal slew, capacitance | kit limits | worst slew 306.9 ps at SS (limit 320), no pin over | same |
-| global-route overflow, router markers | none | 0; 0 markers after seven passes of the one detailed route; two V1 cuts then moved by the via mend | no net routed again; the mend moved no cut |
-| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,619 markers in 17 stock rules, on 65 of 325 windows; seeds 4, 7 and 8, which found `V1.S.2` on run 14, pass. Whole die (`make drc-full`, 91 tiles): 0 markers in judged rules, 121,878 in the 17 rules sign-off does not judge. LVS clean | sign-off's draw passes; whole die: 0 in judged rules |
+| SLVT share of cells | at most 28% | 3.5% (2,479 of 70,590) | 3.6% (the 69 swaps are to SLVT: 2,548 of 70,590) |
+| setup at SS with OCV | no negative slack | +11.7 ps (TT +137.0, FF +195.4); shift +5.25 ns | +10.5 ps (TT +122.3, FF +179.1); shift +5.26 ns |
+| hold at SS, TT and FF | no negative slack | +13.6, +8.5 and +2.1 ps | +13.6, +8.5 and +2.1 ps |
+| port registers against the mean clock arrival | within 5% of the period | 35.7 ps at SS (limit 50), 23.7 at TT, 17.3 at FF | 35.7 ps at SS (limit 48.1) |
+| clock slew at register pins, TT | at most 60 ps | 42.5 ps (run 11: 52.6) | 42.5 ps |
+| clock nets, every corner | at most 100 ps (constraints, derived in the specification) | 70.1 ps at worst at SS; SRAM clock pins 32.9 to 37.7 ps, the worst `u_port2.u_index_ram.u_macro/wclk` (run 11: five at 233 to 235) (`make macro-clocks`) | clock tree frozen |
+| signal slew, capacitance | kit limits | worst slew 293.6 ps at SS (limit 320), no pin over | same |
+| global-route overflow, router markers | none | 0; 0 markers after seven passes of the one detailed route; one V1 cut then moved by the via mend | no net routed again; the mend moved no cut |
+| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,680 markers in 17 stock rules, on 65 of 325 windows. Whole die (`make drc-full`, 91 tiles) on run 15: 0 markers in judged rules, 121,878 in the 17 rules sign-off does not judge; on run 16 not yet run when these figures were written. LVS clean | sign-off's draw passes; whole die on run 15: 0 in judged rules; on run 16 not yet run |
 | static IR drop per rail | at most 3% | 1.82% (VDD), 1.93% (VSS, 13.5 mV) | 1.86% and 1.97% |
 | power at the workload, TT | | 65.9 mW | 67.4 mW |
-| ECO changes per round | 3% added or resized, 5% moved | | 81 threshold swaps (0.11% of 70,632), none added, none moved; `frozen` finds no change of ports, logic, clock tree, pins or outline |
+| ECO changes per round | 3% added or resized, 5% moved | | 69 threshold swaps (0.10% of 70,608), none added, none moved; `frozen` finds no change of ports, logic, clock tree, pins or outline |
 
 ## Status
 
-Both revisions are signed off by flow run 15: `SIGNOFF PASS tess_out: 28 passed` and
+Both revisions are signed off by flow run 16: `SIGNOFF PASS tess_out: 28 passed` and
 `SIGNOFF PASS tess_out-eco: 29 passed`. The checks that did not apply were `frozen` (base
 only), `antenna` (no antenna rules in the kit), `rebuilt` and `levels` (no hardened
 sub-block), `faults` (none listed) and `record` (figures written, not compared). The
@@ -57,9 +56,9 @@ project's own checks on the final netlist passed in the same run: the scan shift
 all 16 chains, the four-state reset check, the SLVT share, the floorplan targets, clock
 arrivals over all registers, the clock transition on every clock net and the scan enable
 tree. `make check-views` read every view of both revisions back against its database.
-`signoff run --release` on both databases, in the same checkout of commit c8b8e04,
+`signoff run --release` on both databases, in the same checkout of commit aafda30,
 compared every figure with `runs/signoff.csv` and ended `SIGNOFF PASS tess_out: 29
-passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run15.txt`).
+passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run16.txt`).
 `signoff/pending` holds three rows of the project's own, under which sign-off's default
 run fails nothing: two tool rows (the clock transition limit and the DRC window
 coverage) and the staging-write latency (all below).
@@ -73,15 +72,16 @@ Closed:
   coverage 99.9% of lines and 99.8% of branches; mutants 27 of 30 and 18 of 20 in
   control logic
 - constraints of both modes and the flow from synthesis to GDS, with one detailed route:
-  the repair stage on the routed block added no cell in runs 14 and 15, since a net over the slew
+  the repair stage on the routed block added no cell in runs 14 to 16, since a net over the slew
   bar first gets its driver's SLVT twin (`flow/route_repair.tcl`)
 - gated macro clocks: each SRAM wrapper's gate is an `ICGx8DC` placed beside its macro's
   clock pin, every clock net is held to 100 ps, and a `BUFx16f` beside the `clk` pin
-  drives the trunk
+  drives the trunk; in run 16 the worst clock net reads 70.1 ps at SS and the worst SRAM
+  clock pin 37.7 ps (`u_port2.u_index_ram.u_macro/wclk`)
 - the scan enable as a placed buffer tree from the west pin: 586 buffers, every one of
-  its 12,041 loads five buffers deep, 295.9 to 365.8 ps of insertion delay at SS and a
-  worst slew of 144.6 ps in shift mode (`make scan-enable`)
-- the 1.04 GHz revision: ECO round 1 of 81 threshold swaps on run 15's base, made on a
+  its 12,041 loads five buffers deep, 310.1 to 369.8 ps of insertion delay at SS and a
+  worst slew of 147.0 ps in shift mode (`make scan-enable`, run 16)
+- the 1.04 GHz revision: ECO round 1 of 69 threshold swaps on run 16's base, made on a
   copy of the base with every wire kept, and signed off at 0.962 ns; its timing summary
   covers both modes at SS, TT and FF and the five worst setup paths
 - hand-off views of both revisions, each read back by `make check-views`
@@ -89,7 +89,10 @@ Closed:
   corner to corner from a clock gate's own V1 cut, at two places): the via-mend stage
   (`flow/via_mend.py`) holds every routed VIA12 to every V1 cut around it and moved those
   two cuts, by +20 and -22 nm; the draws that had failed (seeds 4, 7 and 8) pass on run
-  15's base. `make via-mend-bad` shows the stage failing where it may not move a cut.
+  15's base. In run 16 it moved one cut, the second of those. `make via-mend-bad` shows
+  the stage failing where it may not move a cut.
+- one `make signoff RECORD=1` from an empty `build/` made both signed-off revisions
+  (flow run 16, 4.4 hours), with one detailed route and no cell added after it
 - DRC over the whole die: `make drc-full` runs the flow's deck on 91 flattened tiles of
   each revision (a 1 um halo, and every tap cell within 31 um for the latch-up rule) and
   judges each marker in the tile whose core holds it, against the rules that sign-off's
@@ -101,7 +104,7 @@ Closed:
 Open:
 - sign-off's `electrical` check does not apply the constraints' clock transition limit
   (`set_max_transition -clock_path`): with that limit lowered to 20 ps in a scratch copy
-  of both SDCs it still passed run 14's base at every corner, and run 15's when tried again. The row
+  of both SDCs it still passed run 14's base at every corner, and runs 15's and 16's when tried again. The row
   `clock_path_limit` in `signoff/pending` says so, and `make macro-clocks`, which fails
   above the limit (seen to fail at 20 ps), stands in for it.
 - the global-route hold margins (12 ps, 18 ps at SRAM inputs) are unchanged. The study
@@ -110,7 +113,14 @@ Open:
   tree's trunk nets 31% more capacitance. Layer figures at the extraction's values narrow
   the hold spread but widen the setup spread, and a per-net figure was not tried
   (`runs/hold_correlation_run13.rst`). Scan shift `SI` paths take 6,748 of the 9,805
-  hold buffers at global route (1,001 um2, 9.5% of the standard-cell area).
+  hold buffers at global route in run 13 (1,001 um2, 9.5% of the standard-cell area);
+  run 16 ends with 9,785 (998.7 um2), 5,769 of them from the clock-tree stage. Measured
+  against that run's spread, the 12 ps margin covers the worst loss (10.6 ps) and the
+  SRAM inputs' 6 ps more is not needed (7.3 ps at worst); without it the global-route
+  stage places 116 fewer hold cells (`runs/hold_margin_probe.rst`), a probe that was not
+  routed, so the flow keeps both margins.
+- `make drc-full` over the whole die was last run on run 15's databases; run 16's layout
+  is its own, so only sign-off's draw of 65 windows has judged it.
 - sign-off's DRC windows do not reach the whole die: it runs the deck on 65 of 325
   windows a draw and favours windows with more wires, and on run 14's base ten draws
   covered 221 windows, the last three adding 3, 2 and 3 (`runs/drc_windows_run14.txt`).
@@ -122,16 +132,17 @@ by commit 97a8313. The changes after the earlier freeze (commit 2fde395) each ha
 reason from the `rtl` check's report (`runs/rtl_check.rst`). A later RTL change needs a
 reason from a report, a review or a failing test.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the base at 1.00 GHz and the refresh at 1.04 GHz of flow run 15, with
-both revisions' views (GDS, abstract LEF, Liberty at the slow and fast corners under the
+Release 1.2 is the base at 1.00 GHz and the refresh at 1.04 GHz of flow run 16, the first
+release that one `make signoff RECORD=1` from an empty `build/` made whole, with both
+revisions' views (GDS, abstract LEF, Liberty at the slow and fast corners under the
 revision's own constraints, netlist with scan, SPEF and the SDC of both modes), the
 integration notes in [doc/integration.rst](doc/integration.rst), and the ECO round's
-timing summary. It mends the two `V1.S.2` violations that release 1.0 (flow run 14)
-carried; every signed-off figure is as in 1.0. [CHANGES.rst](CHANGES.rst) names the
-commit of its figures. What is closed and open is listed above, and the known weaknesses
-below.
+timing summary. The design, constraints and flow are those of release 1.1; the layout is
+run 16's own, since its placement mirrors one flip-flop otherwise than the runs before.
+[CHANGES.rst](CHANGES.rst) names the commit of its figures. What is closed and open is
+listed above, and the known weaknesses below.
 
 Equivalence is proved in two steps. Sign-off's `equiv` proves each revision's netlist
 equal to the synthesised netlist of the frozen RTL (with `scan_en` at 0). Its `rtl` check
@@ -144,38 +155,43 @@ cycles. Neither revision is proved equal to the RTL at those points.
 - The detailed router keeps V1 to the technology LEF's single spacing of 18 nm, not to
   the deck's 23 nm at the corners, so every route relies on the via-mend stage, which
   moves a cut only along its M2 track and within 60 nm, and fails the flow where it
-  cannot. Run 15 needed two moves.
+  cannot. Run 15 needed two moves, run 16 one.
 - The whole-die DRC is the project's own run of the flow's deck, in 91 flattened tiles
   with a 1 um halo; a marker counts in the tile whose core holds its centre. Sign-off's
   own DRC still checks 65 windows a draw.
 - The global-route hold margins rest on the kit's layer estimate, which reads M2 55%
   more resistive than extraction and the tree's trunk nets 31% more capacitive; the
-  margins were not re-sized from the measured spread.
+  margins were not re-sized from the measured spread. The 6 ps more that SRAM inputs get
+  is not what their spread asks for (7.3 ps at worst); a probe of the stage without it
+  placed 116 fewer hold cells (11.8 um2) of 9,804 (`runs/hold_margin_probe.rst`), but
+  its routed hold was not measured.
 - The 46 multiplier compare points above rest on random simulation, not on proof.
 - The staging-write latency (15 cycles against 18) is measured by a probe bound into the
   bench on the RTL (`make staging-latency`), not as a figure of sign-off's bench: that
   bench may not reach inside the design, so it measures acceptance to the first output
   beat (21 cycles against a derived 24) The row `staging_write_latency` in
   `signoff/pending` says so.
-- Margins at sign-off are small: hold +2.3 ps at FF
-  (`u_front.u_scan.g_entry[2].word_stored[20]_reg` to `u_front.u_dispatch.write_factor[20]_reg/D`;
-  the repair stage's floor is 2 ps), setup +10.4 ps at SS and +10.8 ps at 0.962 ns, and
-  the worst signal slew 306.9 ps at SS against 320 ps.
+- Margins at sign-off are small: hold +2.1 ps at FF
+  (`u_front.u_scan.g_entry[2].word_stored[51]_reg` to `u_front.u_dispatch.write_factor[51]_reg/D`;
+  the repair stage's floor is 2 ps), setup +11.7 ps at SS and +10.5 ps at 0.962 ns, and
+  the worst signal slew 293.6 ps at SS against 320 ps.
 - Routing only the nets that a change touches has not worked on this block (flow runs 7
   to 9: DRT-1231 or no convergence), so any cell added after routing costs a detailed
-  route of every signal net (two hours on the machine of runs 13 and 14). Run 14 needed
-  none, but the repair stage can still buffer a net that its driver's SLVT twin does not
-  mend, and hold buffers after routing have the same cost.
+  route of every signal net (two hours on the machine of runs 13 to 16). Runs 14 to 16
+  needed none, but the repair stage can still buffer a net that its driver's SLVT twin
+  does not mend, and hold buffers after routing have the same cost.
 - The SRAM timing views are typical only and carry twice the standard cells' derate, so
   every path through a macro is an estimate, as sign-off notes.
-- Run 15 is not a run from an empty `build/`: its stages up to the threshold swaps are
-  run 14's, whose stages up to the routed extraction are run 13's (an empty build of
-  commit aed7821). Every stage's stamp is the same in c8b8e04, so they come from the same
-  inputs, but no single `make signoff` from an empty build has made release 1.1.
-- From an empty `build/` the flow took about 3.3 hours to the routed extraction on the
-  machine of runs 13 and 14 (global route 50 minutes, detailed route two hours), and the
-  sign-off runs and ECO round about 70 minutes more. Run 14 was therefore made in three
-  steps over one build cache, each going on from the last saved stage.
+- The placement stage did not repeat across machines: run 16, from the same inputs as
+  run 13, mirrored one flip-flop otherwise (19,929 cells mirrored against 19,930), so its
+  figures differ from run 15's by up to 1.3 ps of setup and 0.2 ps of hold. Two runs of the
+  stage on the machine of run 16 wrote the same DEF byte for byte. A checkout of this
+  commit on another machine may therefore not repeat run 16's figures exactly, and
+  `signoff run --record` tolerances have not been tried against such a run.
+- From an empty `build/` the whole `make signoff` takes 4.4 hours on the machine of run
+  16 (global route 48 minutes, detailed route two hours, then about an hour for both
+  sign-off runs, the ECO round and the checks), so a change before global route costs
+  most of a working day.
 - The clash of net and instance names comes from the clock tree stage's leaf balancing,
   and is mended two stages later by renaming the nets (`flow/route_extract.tcl`); it
   belongs where the names arise.
@@ -227,12 +243,12 @@ in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 `build/` may be a link to a cache folder; every result rebuilds from the checkout. Stages
 run on 8 threads (`THREADS`), and the detailed router on 14 (`ROUTE_THREADS`); results
-repeat only at the same counts. From an empty `build/`, the stages to the routed
-extraction took 3.3 hours on the machine of runs 13 and 14, two of them in detailed
-routing, and the repair stage to the final database 11 minutes more. The base's sign-off
-and the ECO round with its sign-off run side by side after that, with the views of both
-revisions and their read-back, in about 70 minutes there (about 86 minutes for everything
-on the faster machine of run 11). Each stage saves its database, and `make` goes on from
+repeat only at the same counts (and across machines, not always: see Known weaknesses).
+From an empty `build/`, the stages to the routed extraction took 3.2 hours in flow run
+16, two of them in detailed routing, and the repair stages to the final database 9
+minutes more. The base's sign-off and the ECO round with its sign-off run side by side
+after that, with the project's checks, the views of both revisions and their read-back,
+in about an hour: 4.4 hours in all. Each stage saves its database, and `make` goes on from
 the first stage whose inputs' content changed.
 
 ## Documents
