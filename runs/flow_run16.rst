@@ -87,6 +87,11 @@ The tool row on the clock transition limit was tried again on run 16's base (sig
 --only electrical`` passed at every corner while the clock nets reach 70.1 ps, so the row
 stays and ``make macro-clocks`` stands in.
 
+``make drc-full``'s commands on run 16's base (``drc_full_run16.txt``): no marker in a rule
+that sign-off's draw judges, 122,117 markers in the 17 stock rules (run 15: 121,878). The
+refresh revision's tiles were still running when this record was written; its result is
+not here.
+
 The ECO round's timing summary is ``eco_round1_summary_run16.txt``: 69 threshold swaps,
 0.10% of the base's 70,608 cells with a signal pin against the 3% limit, none moved
 against 5%. The picture is ``final_run16.png``.

@@ -23,7 +23,7 @@ of both revisions, in 4.4 hours. The record is [runs/flow_run16.rst](runs/flow_r
 the sign-off excerpts are `runs/signoff_run16.txt` and `runs/signoff_eco_run16.txt`, the
 ECO round's timing summary is `runs/eco_round1_summary_run16.txt`, the project's clock
 and scan enable checks are `runs/clocks_run16.txt`, and the figures are in
-`runs/signoff.csv`. The whole-die DRC of flow run 15 is `runs/drc_full_run15.txt`. All
+`runs/signoff.csv`. The whole-die DRC of run 16's base is `runs/drc_full_run16.txt`. All
 flow runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | base, 1.00 GHz (flow run 16, commit aafda30) | refresh, 1.04 GHz, 0.962 ns (flow run 16, ECO round 1) |
@@ -41,7 +41,7 @@ flow runs are listed in [runs/runs.rst](runs/runs.rst).
 | clock nets, every corner | at most 100 ps (constraints, derived in the specification) | 70.1 ps at worst at SS; SRAM clock pins 32.9 to 37.7 ps, the worst `u_port2.u_index_ram.u_macro/wclk` (run 11: five at 233 to 235) (`make macro-clocks`) | clock tree frozen |
 | signal slew, capacitance | kit limits | worst slew 293.6 ps at SS (limit 320), no pin over | same |
 | global-route overflow, router markers | none | 0; 0 markers after seven passes of the one detailed route; one V1 cut then moved by the via mend | no net routed again; the mend moved no cut |
-| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,680 markers in 17 stock rules, on 65 of 325 windows. Whole die (`make drc-full`, 91 tiles) on run 15: 0 markers in judged rules, 121,878 in the 17 rules sign-off does not judge; on run 16 not yet run when these figures were written. LVS clean | sign-off's draw passes; whole die on run 15: 0 in judged rules; on run 16 not yet run |
+| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,680 markers in 17 stock rules, on 65 of 325 windows. Whole die (`make drc-full`, 91 tiles) on run 15: 0 markers in judged rules, 121,878 in the 17 rules sign-off does not judge; on run 16's base: 0 in judged rules, 122,117 in the stock rules (`runs/drc_full_run16.txt`). LVS clean | sign-off's draw passes; whole die on run 15: 0 in judged rules; run 16's refresh not run to the end (below) |
 | static IR drop per rail | at most 3% | 1.82% (VDD), 1.93% (VSS, 13.5 mV) | 1.86% and 1.97% |
 | power at the workload, TT | | 65.9 mW | 67.4 mW |
 | ECO changes per round | 3% added or resized, 5% moved | | 69 threshold swaps (0.10% of 70,608), none added, none moved; `frozen` finds no change of ports, logic, clock tree, pins or outline |
@@ -119,8 +119,11 @@ Open:
   SRAM inputs' 6 ps more is not needed (7.3 ps at worst); without it the global-route
   stage places 116 fewer hold cells (`runs/hold_margin_probe.rst`), a probe that was not
   routed, so the flow keeps both margins.
-- `make drc-full` over the whole die was last run on run 15's databases; run 16's layout
-  is its own, so only sign-off's draw of 65 windows has judged it.
+- `make drc-full` over the whole die passed on run 16's base (0 markers in judged rules,
+  `runs/drc_full_run16.txt`); on run 16's refresh revision its tiles were still running
+  when this commit was made, so that revision's layout has been judged only by sign-off's
+  draw of 65 windows. The refresh differs from the base by 69 threshold swaps of the same
+  footprint, with no net routed again.
 - sign-off's DRC windows do not reach the whole die: it runs the deck on 65 of 325
   windows a draw and favours windows with more wires, and on run 14's base ten draws
   covered 221 windows, the last three adding 3, 2 and 3 (`runs/drc_windows_run14.txt`).
