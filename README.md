@@ -172,7 +172,7 @@ cycles. Neither revision is proved equal to the RTL at those points.
 - The staging-write latency (15 cycles against 18) is measured by a probe bound into the
   bench on the RTL (`make staging-latency`), not as a figure of sign-off's bench: that
   bench may not reach inside the design, so it measures acceptance to the first output
-  beat (21 cycles against a derived 24) The row `staging_write_latency` in
+  beat (21 cycles against a derived 24). The row `staging_write_latency` in
   `signoff/pending` says so.
 - Margins at sign-off are small: hold +2.1 ps at FF
   (`u_front.u_scan.g_entry[2].word_stored[51]_reg` to `u_front.u_dispatch.write_factor[51]_reg/D`;
