@@ -56,11 +56,21 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 16   3      55,205  11,851  detailed   -34.5     --        +1.2       0         0      --          Both revisions from an empty build (flow_run16.rst)
 16   3      55,205  11,851  repair     +11.7     0         +2.1       --        0      --          Both revisions from an empty build (flow_run16.rst)
 16   3      55,205  11,851  sign-off   +11.7     0         +2.1       --        0      16,776      Both revisions from an empty build (flow_run16.rst)
+17   3      55,205  11,851  placement  -21.1     -216.7    -14.2      --        --     14,851      Release 1.2 on another machine (flow_run17.rst)
+17   3      55,205  11,851  clock      +11.3     0         +0.4       --        --     16,293      Release 1.2 on another machine (flow_run17.rst)
+17   3      55,205  11,851  global     -4.3      -5.5      +2.5       0         --     --          Release 1.2 on another machine (flow_run17.rst)
+17   3      55,205  11,851  detailed   -11.6     --        +2.7       0         0      --          Release 1.2 on another machine (flow_run17.rst)
+17   3      55,205  11,851  repair     +11.5     0         +2.7       --        0      --          Release 1.2 on another machine (flow_run17.rst)
+17   3      55,205  11,851  sign-off   +9.0      0         +2.7       --        0      16,779      Release 1.2 on another machine (flow_run17.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
 Run 16 is one ``make signoff RECORD=1`` from an empty build of a commit whose stages'
 inputs are run 15's. Its placement mirrors one flip-flop otherwise than run 13's, so
 every stage after it is its own; both revisions passed sign-off.
+
+Run 17 is ``make signoff`` from an empty build of release 1.2's commit on another
+machine, compared with run 16's record. Its stages to global route give run 13's
+figures; both revisions passed sign-off, the record within tolerance.
 
 Run 15 goes on from run 14's threshold swaps with the via-mend stage, which moved two V1
 cuts that broke the deck's corner spacing; every sign-off figure is as in run 14.
