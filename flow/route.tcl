@@ -48,28 +48,15 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # The kit's hold cells fall under the *xp* pattern. They are freed by name for hold
 # repair only, since repair_design took HB1xp67 as a slew repeater (flow run 7).
 #
-# Hold at FF fell from this estimate to the routed extraction by 0.6 ps at the median
-# register, 7.5 ps at the 1st percentile and 19.4 ps at worst, and at SRAM inputs by
-# 3.2 ps at the median, 8.4 ps at the 5th percentile and 16.3 ps at worst (flow run 9,
-# 8,248 register and 375 SRAM endpoints under 30 ps). Four endpoints then missed by up to
-# 3.5 ps, and a hold buffer after detailed routing costs a second detailed route of every
-# signal net (over two hours here), so the margin is 12 ps, and SRAM inputs get 6 ps more
-# through a hold uncertainty on the SRAM clock pins that only this stage sets.
+# The margin comes from the measured spread of this estimate against the routed
+# extraction (runs/hold_correlation_run13.rst): hold at FF fell by 10.6 ps at worst and
+# 7.5 ps at the 1st percentile over the 3,829 endpoints within 20 ps of the margin in
+# flow run 13, and by 7.3 ps at worst at SRAM inputs. A hold buffer after detailed
+# routing costs a second detailed route of every signal net, so the margin is the worst
+# loss and 1.4 ps more, 12 ps, for every class. SRAM inputs lost up to 16.3 ps in flow
+# run 9, on an earlier clock tree, and had 6 ps more through a hold uncertainty on their
+# clock pins until flow run 18; run 13's spread does not ask for it.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set macro_clock_pins 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set_clock_uncertainty -hold 14 [sta::find_pin [$iterm getName]]
-      incr macro_clock_pins
-    }
-  }
-}
-puts "SRAM clock pins with 14 ps of hold uncertainty: $macro_clock_pins"
 repair_timing -hold -hold_margin 12 -max_buffer_percent 8
 global_route -start_incremental
 detailed_placement

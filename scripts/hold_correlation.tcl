@@ -25,8 +25,9 @@ if {![file exists $database]} {
 }
 
 # Both stages are timed under the same constraints, so the slack change is the parasitics'
-# alone. The global-route stage's extra 6 ps of hold uncertainty on the SRAM clock pins is
-# left out for that reason, and the SRAM margin is read as 18 ps against these numbers.
+# alone. Up to flow run 17 the global-route stage gave the SRAM clock pins 6 ps more hold
+# uncertainty; it is left out for that reason, and the SRAM margin of those runs is read
+# as 18 ps against these numbers.
 read_design $database
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports test_mode]

@@ -1,34 +1,31 @@
 #!/bin/bash
-# Global-route stage with other hold margins, on a copy of flow/route.tcl, to count the
-# hold cells that the stage's margins cost.
+# Global-route stage with another hold margin, on a copy of flow/route.tcl, to count the
+# hold cells that the stage's margin costs.
 # Usage (from the project's root, after the clock-tree stage):
-#   scripts/hold_margin_probe.sh CTS_ODB OUT_DIR SRAM_HOLD_PS [HOLD_MARGIN_PS]
-# The flow's stage sets 14 ps of hold uncertainty on the SRAM clock pins (8 ps of the
-# constraints and 6 ps more) and repairs hold to a 12 ps margin; HOLD_MARGIN_PS, when
-# given, replaces the 12 ps. The threshold flavours come from flow/config.mk.
+#   scripts/hold_margin_probe.sh CTS_ODB OUT_DIR HOLD_MARGIN_PS
+# The flow's stage repairs hold to a 12 ps margin on top of the constraints' 8 ps hold
+# uncertainty; HOLD_MARGIN_PS replaces the 12 ps. The threshold flavours come from
+# flow/config.mk. The probes of runs/hold_margin_probe.rst that moved the SRAM clock pins'
+# hold uncertainty were made with this script as of commit c02efdb, when the stage still
+# set one.
 # It writes OUT_DIR/6_1_global_route.odb and OUT_DIR/route_probe.log, and prints the hold
 # cells of the probe's database. The build's kit folder must exist (make synth).
 set -euo pipefail
-if [ $# -lt 3 ] || [ $# -gt 4 ]; then
-  echo "usage: $0 CTS_ODB OUT_DIR SRAM_HOLD_PS [HOLD_MARGIN_PS]" >&2
+if [ $# -ne 3 ]; then
+  echo "usage: $0 CTS_ODB OUT_DIR HOLD_MARGIN_PS" >&2
   exit 2
 fi
 cts_odb=$(realpath "$1")
 out=$(realpath -m "$2")
-sram_ps=$3
-margin_ps=${4:-12}
+margin_ps=$3
 mkdir -p "$out/reports"
 ln -sfn "$cts_odb" "$out/5_cts.odb"
-sed -e "s/set_clock_uncertainty -hold 14 /set_clock_uncertainty -hold $sram_ps /" \
-    -e "s/SRAM clock pins with 14 ps/SRAM clock pins with $sram_ps ps/" \
-    -e "s/repair_timing -hold -hold_margin 12 /repair_timing -hold -hold_margin $margin_ps /" \
+sed -e "s/repair_timing -hold -hold_margin 12 /repair_timing -hold -hold_margin $margin_ps /" \
     flow/route.tcl > "$out/route_probe.tcl"
-for expected in "set_clock_uncertainty -hold $sram_ps [" "repair_timing -hold -hold_margin $margin_ps "; do
-  if ! grep -qF "$expected" "$out/route_probe.tcl"; then
-    echo "hold_margin_probe: flow/route.tcl no longer holds the line that sets '$expected'" >&2
-    exit 1
-  fi
-done
+if ! grep -qF "repair_timing -hold -hold_margin $margin_ps " "$out/route_probe.tcl"; then
+  echo "hold_margin_probe: flow/route.tcl no longer repairs hold to a 12 ps margin" >&2
+  exit 1
+fi
 vt_list=$(sed -n 's/^VT_LIST ?= //p' flow/config.mk)
 if [ -z "$vt_list" ]; then
   echo "hold_margin_probe: no VT_LIST in flow/config.mk" >&2
