@@ -1,21 +1,21 @@
 What the global-route SRAM hold margin costs
 =============================================
 
-The global-route stage (``flow/route.tcl``) repairs hold to 12 ps of margin on top of the
-constraints' 8 ps hold uncertainty, and gives the 30 SRAM clock pins 6 ps more (14 ps of
-hold uncertainty that only this stage sets). The comparison of flow run 13's global-route
+Up to flow run 17, the global-route stage (``flow/route.tcl``) repaired hold to 12 ps of
+margin on top of the constraints' 8 ps hold uncertainty, and gave the 30 SRAM clock pins
+6 ps more (14 ps of hold uncertainty that only this stage set). The comparison of flow run 13's global-route
 estimate with its routed extraction (``hold_correlation_run13.rst``) measured how much
 hold each endpoint within 20 ps of the margin lost in detailed routing: at worst 10.6 ps
 over all classes (1st percentile 7.5 ps) and 7.3 ps at SRAM inputs. So the 12 ps margin
 covers the worst measured loss by 1.4 ps, and the SRAM inputs' spread does not ask for
-the 6 ps more that they get.
+the 6 ps more that they got.
 
 The probe
 ---------
 
-``scripts/hold_margin_probe.sh CTS_ODB OUT_DIR SRAM_PS [MARGIN_PS]`` runs the stage's own
-script with the SRAM clock pins at SRAM_PS and, when given, the general margin at
-MARGIN_PS, nothing else changed, at 4 threads. Probe 1 (``... 8``) set the SRAM clock pins
+``scripts/hold_margin_probe.sh CTS_ODB OUT_DIR SRAM_PS [MARGIN_PS]`` (as of commit c02efdb)
+ran the stage's own script with the SRAM clock pins at SRAM_PS and, when given, the
+general margin at MARGIN_PS, nothing else changed, at 4 threads. Probe 1 (``... 8``) set the SRAM clock pins
 to 8 ps, the constraints' figure, on the clock-tree database of flow run 13 (the one that
 runs 14 and 15 build on). Probe 2 (``... 8 11``) also set the general margin to 11 ps,
 0.4 ps above the worst measured loss, on the clock-tree database of flow run 17, which
@@ -47,14 +47,21 @@ cells, about 0.5% of the standard-cell area) out of the stage. The hold cells
 come mostly from elsewhere: 5,769 of the 9,804 are placed by the clock-tree stage (5 ps
 margin), and scan shift ``SI`` paths take 6,748 of the 9,804 (``flow_run13.rst``).
 
-Not changed
------------
+The flow after the probes
+-------------------------
 
-The flow keeps both margins. A change of the global-route stage means a new global and
-detailed route of the block (about three hours, or two on the machine of run 17) before a
-sign-off run can judge it, and the routed hold of the probes, which would show whether
-the repair stage after routing still adds no cell, was not measured. Probe 2 leaves
-0.4 ps between its margin and the worst loss of one run's spread, too little to take
-without a routed run. The spread above is one run's (run 13), measured on 3,829
-endpoints within 20 ps of the margin; run 17 repeated run 13's stages, so it gives no
-second spread.
+The flow was first left unchanged, since a change of the global-route stage means a new
+global and detailed route before sign-off can judge it. Flow run 18 (commit 7ee4b75,
+``flow_run18.rst``) then made probe 1's change in the flow: the stage repairs hold to
+12 ps for every class, and the SRAM clock pins get no extra hold uncertainty. On run 17's
+clock tree its global-route stage gave probe 1's figures (9,688 hold cells, 988.8
+um\ :sup:`2`), and once routed the worst hold at FF was +2.46 ps, above the repair stage's
+2 ps floor, so that stage placed no cell; both revisions passed sign-off. Probe 2's
+general margin of 11 ps leaves 0.4 ps between the margin and the worst loss of one run's
+spread, and was not taken into the flow. The spread above is one run's (run 13),
+measured on 3,829 endpoints within 20 ps of the margin; run 17's stages repeated run 13's
+figures, so it gives no second spread, and run 18's own spread was not measured.
+
+The script now takes the general margin only, since the stage no longer sets an SRAM
+uncertainty; probe 2 was made with it as of commit c02efdb, and probe 1 by the same
+substitution before the script was written.

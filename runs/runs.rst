@@ -62,6 +62,10 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 17   3      55,205  11,851  detailed   -11.6     --        +2.7       0         0      --          Release 1.2 on another machine (flow_run17.rst)
 17   3      55,205  11,851  repair     +11.5     0         +2.7       --        0      --          Release 1.2 on another machine (flow_run17.rst)
 17   3      55,205  11,851  sign-off   +9.0      0         +2.7       --        0      16,779      Release 1.2 on another machine (flow_run17.rst)
+18   3      55,205  11,851  global     -1.2      -1.2      +11.0      0         --     --          Hold margin from the measured spread (flow_run18.rst)
+18   3      55,205  11,851  detailed   -0.02     --        +2.5       0         0      --          Hold margin from the measured spread (flow_run18.rst)
+18   3      55,205  11,851  repair     +11.8     0         +2.5       --        0      --          Hold margin from the measured spread (flow_run18.rst)
+18   3      55,205  11,851  sign-off   +11.8     0         +2.5       --        0      16,767      Hold margin from the measured spread (flow_run18.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
 Run 16 is one ``make signoff RECORD=1`` from an empty build of a commit whose stages'
@@ -71,6 +75,10 @@ every stage after it is its own; both revisions passed sign-off.
 Run 17 is ``make signoff`` from an empty build of release 1.2's commit on another
 machine, compared with run 16's record. Its stages to global route give run 13's
 figures; both revisions passed sign-off, the record within tolerance.
+
+Run 18 goes on from run 17's clock tree with the global-route stage's hold margin sized
+from run 13's measured spread (no extra SRAM uncertainty). Its repair stage placed no
+cell, and both revisions passed sign-off; its figures are the record.
 
 Run 15 goes on from run 14's threshold swaps with the via-mend stage, which moved two V1
 cuts that broke the deck's corner spacing; every sign-off figure is as in run 14.
