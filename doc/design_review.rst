@@ -187,16 +187,18 @@ sign-off runs of run 14. The intro's columns apply, with the flow run that cover
        endpoint that lost 10 ps in detailed routing. It costs hold buffers, and the
        repair stage still added cells, which costs a second detailed route.
      - moderate
-     - Cause found, estimate not corrected. Near the margin two thirds of the loss is
-       clock skew: the kit's estimate gives M2 55% more resistance than extraction and
-       the tree's trunk nets 31% more capacitance. Layer figures at the extraction's
-       values narrow the hold spread but widen the setup spread, so the margins are
-       unchanged. Scan shift ``SI`` paths take 6,748 of 9,805 hold buffers. Against
-       the measured spread (10.6 ps at worst, 7.3 ps at SRAM inputs) the 12 ps margin
-       holds and the SRAM inputs' 6 ps more is not needed; without it the stage placed
-       116 fewer of 9,804 hold cells in a probe that was not routed.
-     - open (``runs/hold_correlation_run13.rst``, ``runs/hold_margin_probe.rst``);
-       the repair stage of flow runs 14 to 16 needed no hold buffer
+     - Cause found; margin sized from the measured spread, estimate not corrected.
+       Near the margin two thirds of the loss is clock skew: the kit's estimate gives
+       M2 55% more resistance than extraction and the tree's trunk nets 31% more
+       capacitance. Layer figures at the extraction's values narrow the hold spread but
+       widen the setup spread, so the estimate is unchanged. Against run 13's measured
+       spread (10.6 ps at worst, 7.3 ps at SRAM inputs) the margin is 12 ps for every
+       class, without the SRAM inputs' 6 ps more: 9,688 hold cells at global route in
+       run 18 against 9,804 on the same clock tree. Scan shift ``SI`` paths take 6,748
+       of 9,805 hold buffers (run 13).
+     - closed for the margin, open for the estimate (``runs/hold_correlation_run13.rst``,
+       ``runs/hold_margin_probe.rst``, ``runs/flow_run18.rst``); the repair stage of
+       flow runs 14 to 18 needed no hold buffer
    * - LF-4
      - The scan enable was a chain of 25 buffers.
      - minor

@@ -8,6 +8,12 @@ south (flow run 16). The pins, registers and beat formats are specified in the i
 specification (Interface of tess_out), and this note covers what the chip needs beyond
 that.
 
+The figures in this note are those of release 1.2 (flow run 16). The flow after it
+differs in one stage, the global-route hold margin, and flow run 18 signed off both
+revisions of that flow with the same outline, pins, pin order, macros, clocks, budgets,
+scan chains and grid; its figures are in the README and ``runs/flow_run18.rst``, and its
+views are made by the same targets.
+
 Revisions
 ---------
 

@@ -78,6 +78,12 @@ scan enable tree (586 buffers, five deep, 294.5 to 362.2 ps of insertion delay a
 worst slew 155.3 ps in shift mode). ``make check-views`` read every view of both
 revisions back against its database, and each ``-bad`` target failed as it should.
 
+After the run, in the same checkout: ``signoff run --release`` on both databases compared
+every figure with the ``signoff.csv`` that the run wrote and ended ``SIGNOFF PASS`` with 29
+and 30 checks passed (``signoff_release_run18.txt``), and the whole-die DRC with
+``make drc-full``'s commands found no marker in a judged rule in either revision (121,987
+in the 17 stock rules, ``drc_full_run18.txt``).
+
 What it does not show
 ---------------------
 

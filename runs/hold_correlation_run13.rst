@@ -85,6 +85,8 @@ The layer figures narrow the hold spread but do not close it, and they widen the
 spread, because the coupled bus wires then look faster still. What is left needs a
 per-net figure for the trunk nets and the coupled runs, which was not tried. Hold repair
 was not run with the corrected figures, so the buffer count they would give is unknown.
-The flow's margins are unchanged: a change of the global-route stage costs a new global
-route and a new first detailed route (about three hours on this machine), which the
-release run of this commit does not include.
+The flow's margins were left unchanged at first: a change of the global-route stage costs
+a new global route and a new first detailed route (about three hours on the machine of
+this study), which the release run of that commit did not include. Flow run 18 later took
+the SRAM inputs' extra 6 ps out on the strength of this spread (``hold_margin_probe.rst``,
+``flow_run18.rst``); the estimate itself is unchanged.

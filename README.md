@@ -7,48 +7,51 @@ lanes, and cuts them into batches of up to 32 vertices that leave on four 128-bi
 streams, one per shader array. It is one flat block in ASAP7 with 18 SRAM macros, built
 for 1.00 GHz (launch part) and closed at 1.04 GHz by timing ECO (refresh part).
 
-![routed layout, filler cells left out](runs/final_run16.png)
+![routed layout, filler cells left out](runs/final_run18.png)
 
-The picture is the final base database of flow run 16 (filler cells left out, macros in
-tan, scan and signal pins in red). Earlier runs' pictures are `runs/final_run14.png`
-(runs 14 and 15), `runs/final_run11.png`, `runs/final.png` (run 7) and
-`runs/final_run10_diag.png`.
+The picture is the final base database of flow run 18 (filler cells left out, macros in
+tan, scan and signal pins in red). Earlier runs' pictures are `runs/final_run16.png`,
+`runs/final_run14.png` (runs 14 and 15), `runs/final_run11.png`, `runs/final.png` (run 7)
+and `runs/final_run10_diag.png`.
 
 ## Targets and results
 
-Figures come from flow run 16 and its two sign-off runs. Run 16 is one `make signoff
-RECORD=1` in a clean checkout of commit aafda30 with an empty `build/`: every stage from
-synthesis to GDS, both sign-off runs, ECO round 1, the project's own checks and the views
-of both revisions, in 4.4 hours. The record is [runs/flow_run16.rst](runs/flow_run16.rst),
-the sign-off excerpts are `runs/signoff_run16.txt` and `runs/signoff_eco_run16.txt`, the
-ECO round's timing summary is `runs/eco_round1_summary_run16.txt`, the project's clock
-and scan enable checks are `runs/clocks_run16.txt`, and the figures are in
-`runs/signoff.csv`. The whole-die DRC of run 16's base is `runs/drc_full_run16.txt`. All
-flow runs are listed in [runs/runs.rst](runs/runs.rst).
+Figures come from flow run 18 and its two sign-off runs. Run 18 is one `make signoff
+RECORD=1` in a clean checkout of commit 7ee4b75, whose `build/` held flow run 17's first
+five stages (synthesis to the clock tree), made from an empty build on the same machine
+from the same inputs; make began at global route, the one stage that commit 7ee4b75
+changed, and went on through GDS, both sign-off runs, ECO round 1, the project's own
+checks and the views of both revisions. The record is
+[runs/flow_run18.rst](runs/flow_run18.rst), the sign-off excerpts are
+`runs/signoff_run18.txt` and `runs/signoff_eco_run18.txt`, the ECO round's timing summary
+is `runs/eco_round1_summary_run18.txt`, the project's clock and scan enable checks are
+`runs/clocks_run18.txt`, the whole-die DRC is `runs/drc_full_run18.txt`, and the figures
+are in `runs/signoff.csv`. Release 1.2's own run is flow run 16 (below). All flow runs are
+listed in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | base, 1.00 GHz (flow run 16, commit aafda30) | refresh, 1.04 GHz, 0.962 ns (flow run 16, ECO round 1) |
+| target | specification | base, 1.00 GHz (flow run 18, commit 7ee4b75) | refresh, 1.04 GHz, 0.962 ns (flow run 18, ECO round 1) |
 | --- | --- | --- | --- |
 | factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 (bench `workload`, sign-off goal) | same RTL and netlist logic |
 | latency, acceptance to first staging write | at most 18 cycles | 15 cycles to the first staging-macro write enable on the RTL (`make staging-latency`); first output beat 21 cycles after acceptance, against a derived 24 (bench `workload`) | same |
-| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205 by the synthesis log, 11,851 flip-flops; 70,590 placed in the final database | same, 69 of them swapped to SLVT |
+| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205 by the synthesis log, 11,851 flip-flops; 70,498 placed in the final database | same, 70 of them swapped to SLVT |
 | starting utilization, outline | 52%, 2:1, long edge south; die at most 29,300 um2 | 52.0%, die 241.92 x 120.96 um = 29,263 um2; 59.4% at the end | same outline (`frozen`) |
 | scan chains | 16, full scan | 16 of 740 or 741 flip-flops, all shift (`make scan-sim` on the final netlist) | same chains |
-| SLVT share of cells | at most 28% | 3.5% (2,479 of 70,590) | 3.6% (the 69 swaps are to SLVT: 2,548 of 70,590) |
-| setup at SS with OCV | no negative slack | +11.7 ps (TT +137.0, FF +195.4); shift +5.25 ns | +10.5 ps (TT +122.3, FF +179.1); shift +5.26 ns |
-| hold at SS, TT and FF | no negative slack | +13.6, +8.5 and +2.1 ps | +13.6, +8.5 and +2.1 ps |
-| port registers against the mean clock arrival | within 5% of the period | 35.7 ps at SS (limit 50), 23.7 at TT, 17.3 at FF | 35.7 ps at SS (limit 48.1) |
-| clock slew at register pins, TT | at most 60 ps | 42.5 ps (run 11: 52.6) | 42.5 ps |
-| clock nets, every corner | at most 100 ps (constraints, derived in the specification) | 70.1 ps at worst at SS; SRAM clock pins 32.9 to 37.7 ps, the worst `u_port2.u_index_ram.u_macro/wclk` (run 11: five at 233 to 235) (`make macro-clocks`) | clock tree frozen |
-| signal slew, capacitance | kit limits | worst slew 293.6 ps at SS (limit 320), no pin over | same |
-| global-route overflow, router markers | none | 0; 0 markers after seven passes of the one detailed route; one V1 cut then moved by the via mend | no net routed again; the mend moved no cut |
-| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,680 markers in 17 stock rules, on 65 of 325 windows. Whole die (`make drc-full`, 91 tiles) on run 15: 0 markers in judged rules, 121,878 in the 17 rules sign-off does not judge; on run 16's base: 0 in judged rules, 122,117 in the stock rules (`runs/drc_full_run16.txt`). LVS clean | sign-off's draw passes; whole die on run 15: 0 in judged rules; run 16's refresh not run to the end (below) |
+| SLVT share of cells | at most 28% | 3.5% (2,467 of 70,498) | 3.6% (the 70 swaps are to SLVT: 2,537 of 70,498) |
+| setup at SS with OCV | no negative slack | +11.8 ps (TT +131.8, FF +194.9); shift +5.24 ns | +10.0 ps (TT +123.2, FF +179.1); shift +5.26 ns |
+| hold at SS, TT and FF | no negative slack | +13.7, +8.2 and +2.5 ps | +13.7, +8.2 and +2.5 ps |
+| port registers against the mean clock arrival | within 5% of the period | 33.1 ps at SS (limit 50), 22.2 at TT, 16.3 at FF | 33.1 ps at SS (limit 48.1) |
+| clock slew at register pins, TT | at most 60 ps | 40.1 ps (run 11: 52.6) | 40.1 ps |
+| clock nets, every corner | at most 100 ps (constraints, derived in the specification) | 71.8 ps at worst at SS; SRAM clock pins 32.8 to 37.5 ps, the worst `u_port2.u_index_ram.u_macro/wclk` (run 11: five at 233 to 235) (`make macro-clocks`) | clock tree frozen |
+| signal slew, capacitance | kit limits | worst slew 301.5 ps at SS (limit 320), no pin over | same |
+| global-route overflow, router markers | none | 0; 0 markers after the one detailed route; two V1 cuts then moved by the via mend | no net routed again; the mend moved no cut |
+| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,718 markers in 17 stock rules, on 65 of 325 windows. Whole die (`make drc-full`, 91 tiles): 0 markers in judged rules, 121,987 in the 17 rules sign-off does not judge (`runs/drc_full_run18.txt`). LVS clean | sign-off's draw passes; whole die: 0 markers in judged rules, 121,987 in the stock rules (`runs/drc_full_run18.txt`) |
 | static IR drop per rail | at most 3% | 1.82% (VDD), 1.93% (VSS, 13.5 mV) | 1.86% and 1.97% |
 | power at the workload, TT | | 65.9 mW | 67.4 mW |
-| ECO changes per round | 3% added or resized, 5% moved | | 69 threshold swaps (0.10% of 70,608), none added, none moved; `frozen` finds no change of ports, logic, clock tree, pins or outline |
+| ECO changes per round | 3% added or resized, 5% moved | | 70 threshold swaps (0.10% of 70,516), none added, none moved; `frozen` finds no change of ports, logic, clock tree, pins or outline |
 
 ## Status
 
-Both revisions are signed off by flow run 16: `SIGNOFF PASS tess_out: 28 passed` and
+Both revisions are signed off by flow run 18: `SIGNOFF PASS tess_out: 28 passed` and
 `SIGNOFF PASS tess_out-eco: 29 passed`. The checks that did not apply were `frozen` (base
 only), `antenna` (no antenna rules in the kit), `rebuilt` and `levels` (no hardened
 sub-block), `faults` (none listed) and `record` (figures written, not compared). The
@@ -56,9 +59,14 @@ project's own checks on the final netlist passed in the same run: the scan shift
 all 16 chains, the four-state reset check, the SLVT share, the floorplan targets, clock
 arrivals over all registers, the clock transition on every clock net and the scan enable
 tree. `make check-views` read every view of both revisions back against its database.
-`signoff run --release` on both databases, in the same checkout of commit aafda30,
+`signoff run --release` on both databases, in the same checkout of commit 7ee4b75,
 compared every figure with `runs/signoff.csv` and ended `SIGNOFF PASS tess_out: 29
-passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run16.txt`).
+passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run18.txt`).
+Release 1.2's commit was also built once more from an empty `build/` on another machine
+(flow run 17, `runs/flow_run17.rst`, 2.2 hours): both revisions passed sign-off with
+their figures compared with release 1.2's record, within its tolerance (setup +9.0 ps
+against +11.7 ps at SS), although that machine's placement repeated run 13's, not run
+16's.
 `signoff/pending` holds three rows of the project's own, under which sign-off's default
 run fails nothing: two tool rows (the clock transition limit and the DRC window
 coverage) and the staging-write latency (all below).
@@ -72,16 +80,22 @@ Closed:
   coverage 99.9% of lines and 99.8% of branches; mutants 27 of 30 and 18 of 20 in
   control logic
 - constraints of both modes and the flow from synthesis to GDS, with one detailed route:
-  the repair stage on the routed block added no cell in runs 14 to 16, since a net over the slew
-  bar first gets its driver's SLVT twin (`flow/route_repair.tcl`)
+  the repair stage on the routed block added no cell in runs 14 to 18, since a net over the
+  slew bar first gets its driver's SLVT twin (`flow/route_repair.tcl`)
+- the global-route hold margin sized from the measured spread of run 13's estimate against
+  its routed extraction (worst loss 10.6 ps over all classes, 7.3 ps at SRAM inputs): 12 ps
+  for every class, with the SRAM clock pins' extra 6 ps taken out (`flow/route.tcl`). In
+  run 18 the stage placed 9,688 hold cells (988.8 um2) against run 17's 9,804 on the same
+  clock tree, routed hold at FF was +2.46 ps, and the repair stage after routing placed no
+  cell (`runs/flow_run18.rst`, `runs/hold_margin_probe.rst`)
 - gated macro clocks: each SRAM wrapper's gate is an `ICGx8DC` placed beside its macro's
   clock pin, every clock net is held to 100 ps, and a `BUFx16f` beside the `clk` pin
-  drives the trunk; in run 16 the worst clock net reads 70.1 ps at SS and the worst SRAM
-  clock pin 37.7 ps (`u_port2.u_index_ram.u_macro/wclk`)
+  drives the trunk; in run 18 the worst clock net reads 71.8 ps at SS and the worst SRAM
+  clock pin 37.5 ps (`u_port2.u_index_ram.u_macro/wclk`)
 - the scan enable as a placed buffer tree from the west pin: 586 buffers, every one of
-  its 12,041 loads five buffers deep, 310.1 to 369.8 ps of insertion delay at SS and a
-  worst slew of 147.0 ps in shift mode (`make scan-enable`, run 16)
-- the 1.04 GHz revision: ECO round 1 of 69 threshold swaps on run 16's base, made on a
+  its 12,041 loads five buffers deep, 294.5 to 362.2 ps of insertion delay at SS and a
+  worst slew of 155.3 ps in shift mode (`make scan-enable`, run 18)
+- the 1.04 GHz revision: ECO round 1 of 70 threshold swaps on run 18's base, made on a
   copy of the base with every wire kept, and signed off at 0.962 ns; its timing summary
   covers both modes at SS, TT and FF and the five worst setup paths
 - hand-off views of both revisions, each read back by `make check-views`
@@ -89,41 +103,41 @@ Closed:
   corner to corner from a clock gate's own V1 cut, at two places): the via-mend stage
   (`flow/via_mend.py`) holds every routed VIA12 to every V1 cut around it and moved those
   two cuts, by +20 and -22 nm; the draws that had failed (seeds 4, 7 and 8) pass on run
-  15's base. In run 16 it moved one cut, the second of those. `make via-mend-bad` shows
+  15's base. In run 16 it moved one cut, the second of those, and in runs 17 and 18 both
+  again. `make via-mend-bad` shows
   the stage failing where it may not move a cut.
 - one `make signoff RECORD=1` from an empty `build/` made both signed-off revisions
-  (flow run 16, 4.4 hours), with one detailed route and no cell added after it
+  (flow run 16, 4.4 hours), with one detailed route and no cell added after it; the same
+  commit from an empty `build/` on another machine (flow run 17, 2.2 hours) passed both
+  sign-off runs with the record compared
 - DRC over the whole die: `make drc-full` runs the flow's deck on 91 flattened tiles of
   each revision (a 1 um halo, and every tap cell within 31 um for the latch-up rule) and
   judges each marker in the tile whose core holds it, against the rules that sign-off's
   draws on the same database judge. Both revisions of run 15 have no marker in a judged
-  rule (`runs/drc_full_run15.txt`); on a clip of run 14's layout the same judge finds the
+  rule (`runs/drc_full_run15.txt`), nor have both revisions of run 18
+  (`runs/drc_full_run18.txt`); run 16's base passed too, and its refresh revision's tiles
+  were stopped before they finished. On a clip of run 14's layout the same judge finds the
   `V1.S.2` marker. `drc-full-bad` must reject bad reports.
 - the block is one flat level, so no flat-timing script across a hierarchy is needed
 
 Open:
 - sign-off's `electrical` check does not apply the constraints' clock transition limit
   (`set_max_transition -clock_path`): with that limit lowered to 20 ps in a scratch copy
-  of both SDCs it still passed run 14's base at every corner, and runs 15's and 16's when tried again. The row
+  of both SDCs it still passed run 14's base at every corner, and runs 15's, 16's and 17's
+  when tried again. The row
   `clock_path_limit` in `signoff/pending` says so, and `make macro-clocks`, which fails
   above the limit (seen to fail at 20 ps), stands in for it.
-- the global-route hold margins (12 ps, 18 ps at SRAM inputs) are unchanged. The study
-  of run 13's databases found the cause: near the margin two thirds of the loss is clock
+- the global-route estimate itself is not corrected. The study of run 13's databases
+  found the cause of its hold spread: near the margin two thirds of the loss is clock
   skew, because the kit's estimate gives M2 55% more resistance than extraction and the
   tree's trunk nets 31% more capacitance. Layer figures at the extraction's values narrow
   the hold spread but widen the setup spread, and a per-net figure was not tried
-  (`runs/hold_correlation_run13.rst`). Scan shift `SI` paths take 6,748 of the 9,805
-  hold buffers at global route in run 13 (1,001 um2, 9.5% of the standard-cell area);
-  run 16 ends with 9,785 (998.7 um2), 5,769 of them from the clock-tree stage. Measured
-  against that run's spread, the 12 ps margin covers the worst loss (10.6 ps) and the
-  SRAM inputs' 6 ps more is not needed (7.3 ps at worst); without it the global-route
-  stage places 116 fewer hold cells (`runs/hold_margin_probe.rst`), a probe that was not
-  routed, so the flow keeps both margins.
-- `make drc-full` over the whole die passed on run 16's base (0 markers in judged rules,
-  `runs/drc_full_run16.txt`); on run 16's refresh revision its tiles were still running
-  when this commit was made, so that revision's layout has been judged only by sign-off's
-  draw of 65 windows. The refresh differs from the base by 69 threshold swaps of the same
-  footprint, with no net routed again.
+  (`runs/hold_correlation_run13.rst`). The margin (12 ps) is sized from that one run's
+  spread; run 18's own spread was not measured. Scan shift `SI` paths take 6,748 of the
+  9,805 hold buffers at global route in run 13 (1,001 um2, 9.5% of the standard-cell
+  area); run 18 ends with 9,688 (988.8 um2), 5,769 of them from the clock-tree stage. A
+  probe with the margin at 11 ps placed 9,320 (`runs/hold_margin_probe.rst`), but leaves
+  0.4 ps over the worst measured loss and was not routed.
 - sign-off's DRC windows do not reach the whole die: it runs the deck on 65 of 325
   windows a draw and favours windows with more wires, and on run 14's base ten draws
   covered 221 windows, the last three adding 3, 2 and 3 (`runs/drc_windows_run14.txt`).
@@ -147,6 +161,13 @@ run 16's own, since its placement mirrors one flip-flop otherwise than the runs 
 [CHANGES.rst](CHANGES.rst) names the commit of its figures. What is closed and open is
 listed above, and the known weaknesses below.
 
+Since release 1.2, main's flow differs in one stage: the global-route hold margin is
+sized from the measured spread (commit 7ee4b75). Flow run 18 signed off both revisions of
+that flow, and the table above gives its figures; it began at global route on the
+databases of flow run 17, so no build of main from an empty `build/` has been made yet,
+and main is not a release. Release 1.2 stays tagged `v1.2`, with its figures in
+`runs/flow_run16.rst` and its hand-off described in the integration notes.
+
 Equivalence is proved in two steps. Sign-off's `equiv` proves each revision's netlist
 equal to the synthesised netlist of the frozen RTL (with `scan_en` at 0). Its `rtl` check
 compares each netlist with the RTL itself by proof, except 46 of 38,648 compare points
@@ -158,43 +179,42 @@ cycles. Neither revision is proved equal to the RTL at those points.
 - The detailed router keeps V1 to the technology LEF's single spacing of 18 nm, not to
   the deck's 23 nm at the corners, so every route relies on the via-mend stage, which
   moves a cut only along its M2 track and within 60 nm, and fails the flow where it
-  cannot. Run 15 needed two moves, run 16 one.
+  cannot. Runs 15, 17 and 18 needed two moves, run 16 one.
 - The whole-die DRC is the project's own run of the flow's deck, in 91 flattened tiles
   with a 1 um halo; a marker counts in the tile whose core holds its centre. Sign-off's
   own DRC still checks 65 windows a draw.
-- The global-route hold margins rest on the kit's layer estimate, which reads M2 55%
-  more resistive than extraction and the tree's trunk nets 31% more capacitive; the
-  margins were not re-sized from the measured spread. The 6 ps more that SRAM inputs get
-  is not what their spread asks for (7.3 ps at worst); a probe of the stage without it
-  placed 116 fewer hold cells (11.8 um2) of 9,804 (`runs/hold_margin_probe.rst`), but
-  its routed hold was not measured.
+- The global-route hold margin rests on the kit's layer estimate, which reads M2 55%
+  more resistive than extraction and the tree's trunk nets 31% more capacitive, and is
+  sized from one run's measured spread (run 13, worst loss 10.6 ps against the 12 ps
+  margin).
 - The 46 multiplier compare points above rest on random simulation, not on proof.
 - The staging-write latency (15 cycles against 18) is measured by a probe bound into the
   bench on the RTL (`make staging-latency`), not as a figure of sign-off's bench: that
   bench may not reach inside the design, so it measures acceptance to the first output
   beat (21 cycles against a derived 24). The row `staging_write_latency` in
   `signoff/pending` says so.
-- Margins at sign-off are small: hold +2.1 ps at FF
-  (`u_front.u_scan.g_entry[2].word_stored[51]_reg` to `u_front.u_dispatch.write_factor[51]_reg/D`;
-  the repair stage's floor is 2 ps), setup +11.7 ps at SS and +10.5 ps at 0.962 ns, and
-  the worst signal slew 293.6 ps at SS against 320 ps.
+- Margins at sign-off are small: hold +2.5 ps at FF
+  (`u_front.u_scan.g_entry[2].word_stored[20]_reg` to `u_front.u_dispatch.write_factor[20]_reg/D`;
+  the repair stage's floor is 2 ps), setup +11.8 ps at SS and +10.0 ps at 0.962 ns, and
+  the worst signal slew 301.5 ps at SS against 320 ps (run 18).
 - Routing only the nets that a change touches has not worked on this block (flow runs 7
   to 9: DRT-1231 or no convergence), so any cell added after routing costs a detailed
-  route of every signal net (two hours on the machine of runs 13 to 16). Runs 14 to 16
-  needed none, but the repair stage can still buffer a net that its driver's SLVT twin
+  route of every signal net (two hours on the machine of run 16, 50 to 55 minutes on that of
+  runs 17 and 18). Runs 14 to 18 needed none, but the repair stage can still buffer a net that its driver's SLVT twin
   does not mend, and hold buffers after routing have the same cost.
 - The SRAM timing views are typical only and carry twice the standard cells' derate, so
   every path through a macro is an estimate, as sign-off notes.
 - The placement stage did not repeat across machines: run 16, from the same inputs as
   run 13, mirrored one flip-flop otherwise (19,929 cells mirrored against 19,930), so its
   figures differ from run 15's by up to 1.3 ps of setup and 0.2 ps of hold. Two runs of the
-  stage on the machine of run 16 wrote the same DEF byte for byte. A checkout of this
-  commit on another machine may therefore not repeat run 16's figures exactly, and
-  `signoff run --record` tolerances have not been tried against such a run.
+  stage on the machine of run 16 wrote the same DEF byte for byte. Run 17, on a third
+  machine, mirrored 19,930 as run 13 did, and its routed figures differ from both runs 15
+  and 16 (setup +9.0 ps at SS); sign-off's record comparison passed it within tolerance.
+  A checkout on another machine may therefore not repeat the recorded figures exactly.
 - From an empty `build/` the whole `make signoff` takes 4.4 hours on the machine of run
   16 (global route 48 minutes, detailed route two hours, then about an hour for both
-  sign-off runs, the ECO round and the checks), so a change before global route costs
-  most of a working day.
+  sign-off runs, the ECO round and the checks) and 2.2 hours on that of run 17, so a
+  change before global route costs half a working day or more.
 - The clash of net and instance names comes from the clock tree stage's leaf balancing,
   and is mended two stages later by renaming the nets (`flow/route_extract.tcl`); it
   belongs where the names arise.
@@ -251,8 +271,9 @@ From an empty `build/`, the stages to the routed extraction took 3.2 hours in fl
 16, two of them in detailed routing, and the repair stages to the final database 9
 minutes more. The base's sign-off and the ECO round with its sign-off run side by side
 after that, with the project's checks, the views of both revisions and their read-back,
-in about an hour: 4.4 hours in all. Each stage saves its database, and `make` goes on from
-the first stage whose inputs' content changed.
+in about an hour: 4.4 hours in all. On the machine of flow run 17 the same build took 2.2
+hours (detailed routing 50 minutes). Each stage saves its database, and `make` goes on
+from the first stage whose inputs' content changed.
 
 ## Documents
 
