@@ -104,8 +104,7 @@ Closed:
   (`flow/via_mend.py`) holds every routed VIA12 to every V1 cut around it and moved those
   two cuts, by +20 and -22 nm; the draws that had failed (seeds 4, 7 and 8) pass on run
   15's base. In run 16 it moved one cut, the second of those, and in runs 17 and 18 both
-  again. `make via-mend-bad` shows
-  the stage failing where it may not move a cut.
+  again. `make via-mend-bad` shows the stage failing where it may not move a cut.
 - one `make signoff RECORD=1` from an empty `build/` made both signed-off revisions
   (flow run 16, 4.4 hours), with one detailed route and no cell added after it; the same
   commit from an empty `build/` on another machine (flow run 17, 2.2 hours) passed both
@@ -124,9 +123,9 @@ Open:
 - sign-off's `electrical` check does not apply the constraints' clock transition limit
   (`set_max_transition -clock_path`): with that limit lowered to 20 ps in a scratch copy
   of both SDCs it still passed run 14's base at every corner, and runs 15's, 16's and 17's
-  when tried again. The row
-  `clock_path_limit` in `signoff/pending` says so, and `make macro-clocks`, which fails
-  above the limit (seen to fail at 20 ps), stands in for it.
+  when tried again. The row `clock_path_limit` in `signoff/pending` says so, and
+  `make macro-clocks`, which fails above the limit (seen to fail at 20 ps), stands in for
+  it.
 - the global-route estimate itself is not corrected. The study of run 13's databases
   found the cause of its hold spread: near the margin two thirds of the loss is clock
   skew, because the kit's estimate gives M2 55% more resistance than extraction and the
