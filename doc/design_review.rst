@@ -195,8 +195,10 @@ sign-off runs of run 14. The intro's columns apply, with the flow run that cover
        spread (10.6 ps at worst, 7.3 ps at SRAM inputs) the margin is 12 ps for every
        class, without the SRAM inputs' 6 ps more: 9,688 hold cells at global route in
        run 18 against 9,804 on the same clock tree. Scan shift ``SI`` paths take 6,748
-       of 9,805 hold buffers (run 13).
+       of 9,805 hold buffers (run 13). Run 18's own spread has a worst loss of 10.95 ps
+       (8.38 ps at SRAM inputs), inside the margin.
      - closed for the margin, open for the estimate (``runs/hold_correlation_run13.rst``,
+       ``runs/hold_correlation_run18.rst``,
        ``runs/hold_margin_probe.rst``, ``runs/flow_run18.rst``); the repair stage of
        flow runs 14 to 18 needed no hold buffer
    * - LF-4

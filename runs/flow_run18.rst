@@ -91,5 +91,6 @@ Run 18 is not a build from an empty ``build/`` of its own: its first five stages
 17's. A checkout of commit 7ee4b75 built from nothing on this machine would make those
 stages again from the same inputs; on this machine run 17's stages to global route gave
 run 13's figures, but across machines the placement has not always repeated
-(``flow_run17.rst``). The spread behind the margin is still one run's (run 13); run 18's
-own spread was not measured endpoint by endpoint.
+(``flow_run17.rst``). The margin was sized from run 13's spread. Run 18's own spread, measured
+afterwards endpoint by endpoint (``hold_correlation_run18.rst``), has a worst loss of
+10.95 ps near the margin, inside the 12 ps.

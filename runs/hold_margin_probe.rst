@@ -60,7 +60,9 @@ um\ :sup:`2`), and once routed the worst hold at FF was +2.46 ps, above the repa
 general margin of 11 ps leaves 0.4 ps between the margin and the worst loss of one run's
 spread, and was not taken into the flow. The spread above is one run's (run 13),
 measured on 3,829 endpoints within 20 ps of the margin; run 17's stages repeated run 13's
-figures, so it gives no second spread, and run 18's own spread was not measured.
+figures, so it gives no second spread. Run 18's own spread (``hold_correlation_run18.rst``)
+has a worst loss of 10.95 ps near the margin, so probe 2's 11 ps would have covered it
+by 0.05 ps.
 
 The script now takes the general margin only, since the stage no longer sets an SRAM
 uncertainty; probe 2 was made with it as of commit c02efdb, and probe 1 by the same

@@ -131,12 +131,14 @@ Open:
   skew, because the kit's estimate gives M2 55% more resistance than extraction and the
   tree's trunk nets 31% more capacitance. Layer figures at the extraction's values narrow
   the hold spread but widen the setup spread, and a per-net figure was not tried
-  (`runs/hold_correlation_run13.rst`). The margin (12 ps) is sized from that one run's
-  spread; run 18's own spread was not measured. Scan shift `SI` paths take 6,748 of the
+  (`runs/hold_correlation_run13.rst`). The margin (12 ps) is sized from that run's
+  spread; run 18's own spread, measured the same way, has a worst loss of 10.95 ps near
+  the margin (SRAM inputs 8.38 ps), so the margin covered it by 1.05 ps
+  (`runs/hold_correlation_run18.rst`). Scan shift `SI` paths take 6,748 of the
   9,805 hold buffers at global route in run 13 (1,001 um2, 9.5% of the standard-cell
   area); run 18 ends with 9,688 (988.8 um2), 5,769 of them from the clock-tree stage. A
-  probe with the margin at 11 ps placed 9,320 (`runs/hold_margin_probe.rst`), but leaves
-  0.4 ps over the worst measured loss and was not routed.
+  probe with the margin at 11 ps placed 9,320 (`runs/hold_margin_probe.rst`), but would
+  have left 0.05 ps over run 18's worst loss and was not routed.
 - sign-off's DRC windows do not reach the whole die: it runs the deck on 65 of 325
   windows a draw and favours windows with more wires, and on run 14's base ten draws
   covered 221 windows, the last three adding 3, 2 and 3 (`runs/drc_windows_run14.txt`).
@@ -184,8 +186,8 @@ cycles. Neither revision is proved equal to the RTL at those points.
   own DRC still checks 65 windows a draw.
 - The global-route hold margin rests on the kit's layer estimate, which reads M2 55%
   more resistive than extraction and the tree's trunk nets 31% more capacitive, and is
-  sized from one run's measured spread (run 13, worst loss 10.6 ps against the 12 ps
-  margin).
+  sized from two runs' measured spread (worst loss 10.6 ps in run 13 and 10.95 ps in run
+  18, against the 12 ps margin).
 - The 46 multiplier compare points above rest on random simulation, not on proof.
 - The staging-write latency (15 cycles against 18) is measured by a probe bound into the
   bench on the RTL (`make staging-latency`), not as a figure of sign-off's bench: that
