@@ -196,9 +196,11 @@ sign-off runs of run 14. The intro's columns apply, with the flow run that cover
        class, without the SRAM inputs' 6 ps more: 9,688 hold cells at global route in
        run 18 against 9,804 on the same clock tree. Scan shift ``SI`` paths take 6,748
        of 9,805 hold buffers (run 13). Run 18's own spread has a worst loss of 10.95 ps
-       (8.38 ps at SRAM inputs), inside the margin.
+       (8.38 ps at SRAM inputs), inside the margin. Correcting the clock nets alone takes
+       the mean clock error from 22.4 to 2.8 ps but the worst loss only to 10.58 ps, so
+       the estimate stays the kit's.
      - closed for the margin, open for the estimate (``runs/hold_correlation_run13.rst``,
-       ``runs/hold_correlation_run18.rst``,
+       ``runs/hold_correlation_run18.rst``, ``runs/clock_estimate_probe.rst``,
        ``runs/hold_margin_probe.rst``, ``runs/flow_run18.rst``); the repair stage of
        flow runs 14 to 18 needed no hold buffer
    * - LF-4

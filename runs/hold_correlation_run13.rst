@@ -83,7 +83,9 @@ setup at SS, worst loss                      -58.5       -70.9
 
 The layer figures narrow the hold spread but do not close it, and they widen the setup
 spread, because the coupled bus wires then look faster still. What is left needs a
-per-net figure for the trunk nets and the coupled runs, which was not tried. Hold repair
+per-net figure for the trunk nets and the coupled runs. A later probe corrected the clock
+nets only (``clock_estimate_probe.rst``); it took the mean clock error out but not the
+worst hold loss. The coupled runs were not tried. Hold repair
 was not run with the corrected figures, so the buffer count they would give is unknown.
 The flow's margins were left unchanged at first: a change of the global-route stage costs
 a new global route and a new first detailed route (about three hours on the machine of

@@ -45,7 +45,8 @@ against 68), since they no longer get 6 ps more, and their worst loss rose to 8.
 still 3.6 ps inside it. The 11 ps margin of probe 2 (``hold_margin_probe.rst``) would
 have left 0.05 ps against this run's worst loss, so it stays out of the flow. The spread
 comes from the estimate, which is unchanged: the same cause as in run 13, mostly clock
-skew from the clock nets' estimated parasitics.
+skew from the clock nets' estimated parasitics. Correcting those nets alone moves the
+worst loss only to 10.58 ps (``clock_estimate_probe.rst``).
 
 Hold buffers by class
 ---------------------

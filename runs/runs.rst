@@ -110,3 +110,8 @@ slew and ``rtl``); round 1 over run 11 (75 threshold swaps, signed off at 0.962 
 Hold before the clock tree is no figure of merit. Sign-off rows give setup at SS and the
 worst hold at any corner, from sign-off's own extraction; their DRC column is sign-off's
 count of violations outside the 18 rules that stock blocks break too.
+
+The global-route estimate is compared with the routed extraction, endpoint by endpoint, in
+``hold_correlation_run13.rst`` and ``hold_correlation_run18.rst``; ``hold_margin_probe.rst``
+gives what the stage's hold margin costs, and ``clock_estimate_probe.rst`` a correction
+of the clock nets' estimate that was tried and not taken into the flow.

@@ -130,8 +130,11 @@ Open:
   found the cause of its hold spread: near the margin two thirds of the loss is clock
   skew, because the kit's estimate gives M2 55% more resistance than extraction and the
   tree's trunk nets 31% more capacitance. Layer figures at the extraction's values narrow
-  the hold spread but widen the setup spread, and a per-net figure was not tried
-  (`runs/hold_correlation_run13.rst`). The margin (12 ps) is sized from that run's
+  the hold spread but widen the setup spread (`runs/hold_correlation_run13.rst`).
+  Correcting the clock nets only, with run 13's figures, takes the mean clock error out
+  (22.4 to 2.8 ps at the registers) and leaves the setup spread as it was, but the worst
+  hold loss on run 18 moves only from 10.95 to 10.58 ps, so it supports no smaller margin
+  and the flow keeps the kit's estimate (`runs/clock_estimate_probe.rst`). The margin (12 ps) is sized from that run's
   spread; run 18's own spread, measured the same way, has a worst loss of 10.95 ps near
   the margin (SRAM inputs 8.38 ps), so the margin covered it by 1.05 ps
   (`runs/hold_correlation_run18.rst`). Scan shift `SI` paths take 6,748 of the
@@ -187,7 +190,8 @@ cycles. Neither revision is proved equal to the RTL at those points.
 - The global-route hold margin rests on the kit's layer estimate, which reads M2 55%
   more resistive than extraction and the tree's trunk nets 31% more capacitive, and is
   sized from two runs' measured spread (worst loss 10.6 ps in run 13 and 10.95 ps in run
-  18, against the 12 ps margin).
+  18, against the 12 ps margin). A correction of the clock nets' estimate removes the
+  clock error's mean, not its spread from sink to sink, which is what sizes the margin.
 - The 46 multiplier compare points above rest on random simulation, not on proof.
 - The staging-write latency (15 cycles against 18) is measured by a probe bound into the
   bench on the RTL (`make staging-latency`), not as a figure of sign-off's bench: that
