@@ -66,6 +66,12 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 18   3      55,205  11,851  detailed   -0.02     --        +2.5       0         0      --          Hold margin from the measured spread (flow_run18.rst)
 18   3      55,205  11,851  repair     +11.8     0         +2.5       --        0      --          Hold margin from the measured spread (flow_run18.rst)
 18   3      55,205  11,851  sign-off   +11.8     0         +2.5       --        0      16,767      Hold margin from the measured spread (flow_run18.rst)
+19   3      55,205  11,851  placement  -21.1     -216.7    -14.2      --        --     14,851      Release 1.3 from an empty build (flow_run19.rst)
+19   3      55,205  11,851  clock      +11.3     0         +0.4       --        --     16,293      Release 1.3 from an empty build (flow_run19.rst)
+19   3      55,205  11,851  global     -19.2     -24.3     +11.3      0         --     --          Release 1.3 from an empty build (flow_run19.rst)
+19   3      55,205  11,851  detailed   -17.6     --        -0.2       0         0      --          Release 1.3 from an empty build (flow_run19.rst)
+19   3      55,205  11,851  repair     +10.6     0         -7.4       --        0      --          Release 1.3 from an empty build (flow_run19.rst)
+19   3      55,205  11,851  sign-off   +10.6     0         +2.4       --        0      16,773      Release 1.3 from an empty build (flow_run19.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
 Run 16 is one ``make signoff RECORD=1`` from an empty build of a commit whose stages'
@@ -82,6 +88,10 @@ cell, and both revisions passed sign-off; its figures are the record.
 
 Run 15 goes on from run 14's threshold swaps with the via-mend stage, which moved two V1
 cuts that broke the deck's corner spacing; every sign-off figure is as in run 14.
+
+Run 19's repair row gives the flow's hold after the swap stage, -7.4 ps on a port path
+that sign-off reads at +2.4 ps: the flow's sessions, with both corners loaded, set the
+port budgets against another register than sign-off does (``flow_run19.rst``).
 
 Run 14 shares its stages up to the routed extraction with run 13 and goes on from there
 with a repair stage that adds no cell, so the block has one detailed route. Its repair
