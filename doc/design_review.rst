@@ -153,8 +153,8 @@ Second review
 Layout findings
 ---------------
 
-These cases were found on the routed databases of flow runs 10, 11 and 13 and in the
-sign-off runs of run 14. The intro's columns apply, with the flow run that covers each.
+These cases were found on the routed databases of flow runs 10, 11, 13 and 19 and in
+the sign-off runs of run 14. The intro's columns apply, with the flow run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -187,22 +187,25 @@ sign-off runs of run 14. The intro's columns apply, with the flow run that cover
        endpoint that lost 10 ps in detailed routing. It costs hold buffers, and the
        repair stage still added cells, which costs a second detailed route.
      - moderate
-     - Cause found; margin sized from the measured spread, estimate not corrected.
-       Near the margin two thirds of the loss is clock skew: the kit's estimate gives
-       M2 55% more resistance than extraction and the tree's trunk nets 31% more
-       capacitance. Layer figures at the extraction's values narrow the hold spread but
-       widen the setup spread, so the estimate is unchanged. Against run 13's measured
-       spread (10.6 ps at worst, 7.3 ps at SRAM inputs) the margin is 12 ps for every
-       class, without the SRAM inputs' 6 ps more: 9,688 hold cells at global route in
-       run 18 against 9,804 on the same clock tree. Scan shift ``SI`` paths take 6,748
-       of 9,805 hold buffers (run 13). Run 18's own spread has a worst loss of 10.95 ps
-       (8.38 ps at SRAM inputs), inside the margin. Correcting the clock nets alone takes
-       the mean clock error from 22.4 to 2.8 ps but the worst loss only to 10.58 ps, so
-       the estimate stays the kit's.
-     - closed for the margin, open for the estimate (``runs/hold_correlation_run13.rst``,
-       ``runs/hold_correlation_run18.rst``, ``runs/clock_estimate_probe.rst``,
-       ``runs/hold_margin_probe.rst``, ``runs/flow_run18.rst``); the repair stage of
-       flow runs 14 to 18 needed no hold buffer
+     - Cause found; margin sized from run 13's spread, estimate not corrected. Near
+       the margin two thirds of the loss is clock skew: the kit's estimate gives M2 55%
+       more resistance than extraction and the tree's trunk nets 31% more capacitance.
+       Layer figures at the extraction's values narrow the hold spread but widen the
+       setup spread, and correcting the clock nets alone takes the mean clock error from
+       22.4 to 2.8 ps but the worst loss only to 10.58 ps, so the estimate stays the
+       kit's. Against run 13's spread (10.6 ps at worst, 7.3 ps at SRAM inputs) the
+       margin is 12 ps for every class, without the SRAM inputs' 6 ps more: 9,688 hold
+       cells at global route in run 18 against 9,804 on the same clock tree. Scan shift
+       ``SI`` paths take about 6,750 of the 9,700 hold buffers. Run 18's own spread has
+       a worst loss of 10.95 ps, inside the margin; run 19's reaches 13.20 ps on two
+       endpoints, and only the repair stage's clock-slew swaps kept routed hold above
+       its floor there.
+     - open: the margin did not cover run 19's spread, and the estimate is the kit's
+       (``runs/hold_correlation_run13.rst``, ``runs/hold_correlation_run18.rst``,
+       ``runs/hold_correlation_run19.rst``, ``runs/clock_estimate_probe.rst``,
+       ``runs/hold_margin_probe.rst``, ``runs/flow_run18.rst``, ``runs/flow_run19.rst``);
+       the repair stage of flow runs 14 to 19 needed no hold buffer, and run 19 from an
+       empty build placed 9,733 hold cells at global route
    * - LF-4
      - The scan enable was a chain of 25 buffers.
      - minor
@@ -230,11 +233,11 @@ sign-off runs of run 14. The intro's columns apply, with the flow run that cover
    * - LF-7
      - Sign-off's ``electrical`` check does not apply the constraints' clock transition
        limit: with ``set_max_transition -clock_path`` lowered to 20 ps it still passed
-       run 14's base at every corner, and runs 15's and 16's.
+       run 14's base at every corner, and runs 15's, 16's, 17's and 19's.
      - moderate
      - ``make macro-clocks`` holds every clock net to the 100 ps limit and fails above
        it (seen to fail at 20 ps); the case stands in ``signoff/pending``.
-     - open; flow runs 14 to 16
+     - open; flow runs 14 to 17 and 19
    * - LF-8
      - The detailed router placed a V1 cut on the ``CLK`` pin of two ``ICGx8DC`` clock
        gates 18.4 nm corner to corner from the cell's own V1 cut under its M2 pin strap.
@@ -247,4 +250,17 @@ sign-off runs of run 14. The intro's columns apply, with the flow run that cover
        cut that breaks 18 nm aligned or 23 nm at the corners along its M2 track, to
        30 nm or aligned, inside the net's own M2 and on the same pin's M1.
      - flow run 15: two cuts moved (+20 and -22 nm), none left; the sign-off draws that
-       failed on run 14 (seeds 4, 7 and 8) pass. Flow run 16: one cut moved, none left
+       failed on run 14 (seeds 4, 7 and 8) pass. Flow run 16: one cut moved, none left.
+       Flow runs 17 to 19: the same two cuts moved, none left
+   * - LF-9
+     - The flow's final report read hold at FF as -7.40 ps on ``batch0_ready`` to
+       ``u_port0.u_skid.entry2[128]_reg/D``, where sign-off read +2.37 ps. The port
+       budgets are set against the register nearest the mean clock arrival, chosen when
+       the constraints are read; with both corners loaded the flow's sessions choose
+       another register than sign-off, which loads one corner a session. The repair
+       stage also keeps the register that it chose before its own clock swaps.
+     - moderate
+     - Not fixed. Sign-off's figure counts. The flow's hold on port paths was 9.8 ps
+       more pessimistic here, and nothing in the flow bounds the difference in the
+       optimistic direction.
+     - open; flow run 19 (``runs/flow_run19.rst``)

@@ -7,51 +7,48 @@ lanes, and cuts them into batches of up to 32 vertices that leave on four 128-bi
 streams, one per shader array. It is one flat block in ASAP7 with 18 SRAM macros, built
 for 1.00 GHz (launch part) and closed at 1.04 GHz by timing ECO (refresh part).
 
-![routed layout, filler cells left out](runs/final_run18.png)
+![routed layout, filler cells left out](runs/final_run19.png)
 
-The picture is the final base database of flow run 18 (filler cells left out, macros in
-tan, scan and signal pins in red). Earlier runs' pictures are `runs/final_run16.png`,
-`runs/final_run14.png` (runs 14 and 15), `runs/final_run11.png`, `runs/final.png` (run 7)
-and `runs/final_run10_diag.png`.
+The picture is the final base database of flow run 19 (filler cells left out, macros in
+tan, scan and signal pins in red). Earlier runs' pictures are `runs/final_run18.png`,
+`runs/final_run16.png`, `runs/final_run14.png` (runs 14 and 15), `runs/final_run11.png`,
+`runs/final.png` (run 7) and `runs/final_run10_diag.png`.
 
 ## Targets and results
 
-Figures come from flow run 18 and its two sign-off runs. Run 18 is one `make signoff
-RECORD=1` in a clean checkout of commit 7ee4b75, whose `build/` held flow run 17's first
-five stages (synthesis to the clock tree), made from an empty build on the same machine
-from the same inputs; make began at global route, the one stage that commit 7ee4b75
-changed, and went on through GDS, both sign-off runs, ECO round 1, the project's own
-checks and the views of both revisions. The record is
-[runs/flow_run18.rst](runs/flow_run18.rst), the sign-off excerpts are
-`runs/signoff_run18.txt` and `runs/signoff_eco_run18.txt`, the ECO round's timing summary
-is `runs/eco_round1_summary_run18.txt`, the project's clock and scan enable checks are
-`runs/clocks_run18.txt`, the whole-die DRC is `runs/drc_full_run18.txt`, and the figures
-are in `runs/signoff.csv`. Release 1.2's own run is flow run 16 (below). All flow runs are
+Figures come from flow run 19 and its two sign-off runs, release 1.3's own. Run 19 is one
+`make signoff RECORD=1` from an empty `build/` in a clean checkout of commit 973d27f, which
+went through every stage to GDS, both sign-off runs, ECO round 1, the project's own checks
+and the views of both revisions. The record is [runs/flow_run19.rst](runs/flow_run19.rst),
+the sign-off excerpts are `runs/signoff_run19.txt` and `runs/signoff_eco_run19.txt`, the
+ECO round's timing summary is `runs/eco_round1_summary_run19.txt`, the project's clock and
+scan enable checks are `runs/clocks_run19.txt`, the whole-die DRC is
+`runs/drc_full_run19.txt`, and the figures are in `runs/signoff.csv`. All flow runs are
 listed in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | base, 1.00 GHz (flow run 18, commit 7ee4b75) | refresh, 1.04 GHz, 0.962 ns (flow run 18, ECO round 1) |
+| target | specification | base, 1.00 GHz (flow run 19, commit 973d27f) | refresh, 1.04 GHz, 0.962 ns (flow run 19, ECO round 1) |
 | --- | --- | --- | --- |
 | factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 (bench `workload`, sign-off goal) | same RTL and netlist logic |
 | latency, acceptance to first staging write | at most 18 cycles | 15 cycles to the first staging-macro write enable on the RTL (`make staging-latency`); first output beat 21 cycles after acceptance, against a derived 24 (bench `workload`) | same |
-| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205 by the synthesis log, 11,851 flip-flops; 70,498 placed in the final database | same, 70 of them swapped to SLVT |
+| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205 by the synthesis log, 11,851 flip-flops; 70,547 placed in the final database | same, 89 of them swapped to SLVT |
 | starting utilization, outline | 52%, 2:1, long edge south; die at most 29,300 um2 | 52.0%, die 241.92 x 120.96 um = 29,263 um2; 59.4% at the end | same outline (`frozen`) |
 | scan chains | 16, full scan | 16 of 740 or 741 flip-flops, all shift (`make scan-sim` on the final netlist) | same chains |
-| SLVT share of cells | at most 28% | 3.5% (2,467 of 70,498) | 3.6% (the 70 swaps are to SLVT: 2,537 of 70,498) |
-| setup at SS with OCV | no negative slack | +11.8 ps (TT +131.8, FF +194.9); shift +5.24 ns | +10.0 ps (TT +123.2, FF +179.1); shift +5.26 ns |
-| hold at SS, TT and FF | no negative slack | +13.7, +8.2 and +2.5 ps | +13.7, +8.2 and +2.5 ps |
-| port registers against the mean clock arrival | within 5% of the period | 33.1 ps at SS (limit 50), 22.2 at TT, 16.3 at FF | 33.1 ps at SS (limit 48.1) |
-| clock slew at register pins, TT | at most 60 ps | 40.1 ps (run 11: 52.6) | 40.1 ps |
-| clock nets, every corner | at most 100 ps (constraints, derived in the specification) | 71.8 ps at worst at SS; SRAM clock pins 32.8 to 37.5 ps, the worst `u_port2.u_index_ram.u_macro/wclk` (run 11: five at 233 to 235) (`make macro-clocks`) | clock tree frozen |
-| signal slew, capacitance | kit limits | worst slew 301.5 ps at SS (limit 320), no pin over | same |
+| SLVT share of cells | at most 28% | 3.5% (2,474 of 70,547) | 3.6% (the 89 swaps are to SLVT: 2,563 of 70,547) |
+| setup at SS with OCV | no negative slack | +10.6 ps (TT +141.9, FF +199.7); shift +5.24 ns | +10.0 ps (TT +128.4, FF +183.8); shift +5.26 ns |
+| hold at SS, TT and FF | no negative slack | +3.7, +6.2 and +2.4 ps | +3.7, +6.2 and +2.4 ps |
+| port registers against the mean clock arrival | within 5% of the period | 31.7 ps at SS (limit 50), 21.6 at TT, 16.2 at FF | 31.7 ps at SS (limit 48.1) |
+| clock slew at register pins, TT | at most 60 ps | 39.8 ps (run 11: 52.6) | 39.8 ps |
+| clock nets, every corner | at most 100 ps (constraints, derived in the specification) | 71.6 ps at worst at SS; SRAM clock pins 32.9 to 37.5 ps, the worst `u_port2.u_index_ram.u_macro/wclk` (run 11: five at 233 to 235) (`make macro-clocks`) | clock tree frozen |
+| signal slew, capacitance | kit limits | worst slew 286.9 ps at SS (limit 320), no pin over | same |
 | global-route overflow, router markers | none | 0; 0 markers after the one detailed route; two V1 cuts then moved by the via mend | no net routed again; the mend moved no cut |
-| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,718 markers in 17 stock rules, on 65 of 325 windows. Whole die (`make drc-full`, 91 tiles): 0 markers in judged rules, 121,987 in the 17 rules sign-off does not judge (`runs/drc_full_run18.txt`). LVS clean | sign-off's draw passes; whole die: 0 markers in judged rules, 121,987 in the stock rules (`runs/drc_full_run18.txt`) |
+| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,701 markers in 17 stock rules, on 65 of 325 windows. Whole die (`make drc-full`, 91 tiles): 0 markers in judged rules, 122,036 in the 17 rules sign-off does not judge (`runs/drc_full_run19.txt`). LVS clean | sign-off's draw passes; whole die: 0 markers in judged rules, 122,036 in the stock rules (`runs/drc_full_run19.txt`) |
 | static IR drop per rail | at most 3% | 1.82% (VDD), 1.93% (VSS, 13.5 mV) | 1.86% and 1.97% |
 | power at the workload, TT | | 65.9 mW | 67.4 mW |
-| ECO changes per round | 3% added or resized, 5% moved | | 70 threshold swaps (0.10% of 70,516), none added, none moved; `frozen` finds no change of ports, logic, clock tree, pins or outline |
+| ECO changes per round | 3% added or resized, 5% moved | | 89 threshold swaps (0.13% of 70,565), none added, none moved; `frozen` finds no change of ports, logic, clock tree, pins or outline |
 
 ## Status
 
-Both revisions are signed off by flow run 18: `SIGNOFF PASS tess_out: 28 passed` and
+Both revisions are signed off by flow run 19: `SIGNOFF PASS tess_out: 28 passed` and
 `SIGNOFF PASS tess_out-eco: 29 passed`. The checks that did not apply were `frozen` (base
 only), `antenna` (no antenna rules in the kit), `rebuilt` and `levels` (no hardened
 sub-block), `faults` (none listed) and `record` (figures written, not compared). The
@@ -59,14 +56,14 @@ project's own checks on the final netlist passed in the same run: the scan shift
 all 16 chains, the four-state reset check, the SLVT share, the floorplan targets, clock
 arrivals over all registers, the clock transition on every clock net and the scan enable
 tree. `make check-views` read every view of both revisions back against its database.
-`signoff run --release` on both databases, in the same checkout of commit 7ee4b75,
+`signoff run --release` on both databases, in the same checkout of commit 973d27f,
 compared every figure with `runs/signoff.csv` and ended `SIGNOFF PASS tess_out: 29
-passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run18.txt`).
-Release 1.2's commit was also built once more from an empty `build/` on another machine
-(flow run 17, `runs/flow_run17.rst`, 2.2 hours): both revisions passed sign-off with
-their figures compared with release 1.2's record, within its tolerance (setup +9.0 ps
-against +11.7 ps at SS), although that machine's placement repeated run 13's, not run
-16's.
+passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run19.txt`).
+Flow run 18, the same flow begun at global route on run 17's databases, had signed off
+both revisions with figures within 1.3 ps of setup and 0.1 ps of hold of run 19's
+(`runs/flow_run18.rst`), and release 1.2's commit was built once more from an empty
+`build/` on another machine (flow run 17, `runs/flow_run17.rst`) and passed with its
+figures compared with release 1.2's record.
 `signoff/pending` holds three rows of the project's own, under which sign-off's default
 run fails nothing: two tool rows (the clock transition limit and the DRC window
 coverage) and the staging-write latency (all below).
@@ -80,22 +77,26 @@ Closed:
   coverage 99.9% of lines and 99.8% of branches; mutants 27 of 30 and 18 of 20 in
   control logic
 - constraints of both modes and the flow from synthesis to GDS, with one detailed route:
-  the repair stage on the routed block added no cell in runs 14 to 18, since a net over the
+  the repair stage on the routed block added no cell in runs 14 to 19, since a net over the
   slew bar first gets its driver's SLVT twin (`flow/route_repair.tcl`)
-- the global-route hold margin sized from the measured spread of run 13's estimate against
-  its routed extraction (worst loss 10.6 ps over all classes, 7.3 ps at SRAM inputs): 12 ps
-  for every class, with the SRAM clock pins' extra 6 ps taken out (`flow/route.tcl`). In
+- the SRAM clock pins' extra 6 ps of global-route hold uncertainty taken out, since the
+  measured spread of run 13's estimate against its routed extraction (worst loss 10.6 ps
+  over all classes, 7.3 ps at SRAM inputs) does not ask for it: 12 ps for every class
+  (`flow/route.tcl`). In
   run 18 the stage placed 9,688 hold cells (988.8 um2) against run 17's 9,804 on the same
-  clock tree, routed hold at FF was +2.46 ps, and the repair stage after routing placed no
-  cell (`runs/flow_run18.rst`, `runs/hold_margin_probe.rst`)
+  clock tree, and in run 19, from an empty build, 9,733 (993.3 um2); the repair stage after
+  routing placed no cell in either, and sign-off read hold at FF as +2.46 and +2.37 ps
+  (`runs/flow_run18.rst`, `runs/flow_run19.rst`, `runs/hold_margin_probe.rst`). Run 18's own
+  spread, measured afterwards, has a worst loss of 10.95 ps, inside the margin; run 19's
+  reaches 13.20 ps, so the margin itself stays open (below)
 - gated macro clocks: each SRAM wrapper's gate is an `ICGx8DC` placed beside its macro's
   clock pin, every clock net is held to 100 ps, and a `BUFx16f` beside the `clk` pin
-  drives the trunk; in run 18 the worst clock net reads 71.8 ps at SS and the worst SRAM
+  drives the trunk; in run 19 the worst clock net reads 71.6 ps at SS and the worst SRAM
   clock pin 37.5 ps (`u_port2.u_index_ram.u_macro/wclk`)
 - the scan enable as a placed buffer tree from the west pin: 586 buffers, every one of
-  its 12,041 loads five buffers deep, 294.5 to 362.2 ps of insertion delay at SS and a
-  worst slew of 155.3 ps in shift mode (`make scan-enable`, run 18)
-- the 1.04 GHz revision: ECO round 1 of 70 threshold swaps on run 18's base, made on a
+  its 12,041 loads five buffers deep, 305.3 to 364.8 ps of insertion delay at SS and a
+  worst slew of 142.3 ps in shift mode (`make scan-enable`, run 19)
+- the 1.04 GHz revision: ECO round 1 of 89 threshold swaps on run 19's base, made on a
   copy of the base with every wire kept, and signed off at 0.962 ns; its timing summary
   covers both modes at SS, TT and FF and the five worst setup paths
 - hand-off views of both revisions, each read back by `make check-views`
@@ -103,27 +104,28 @@ Closed:
   corner to corner from a clock gate's own V1 cut, at two places): the via-mend stage
   (`flow/via_mend.py`) holds every routed VIA12 to every V1 cut around it and moved those
   two cuts, by +20 and -22 nm; the draws that had failed (seeds 4, 7 and 8) pass on run
-  15's base. In run 16 it moved one cut, the second of those, and in runs 17 and 18 both
+  15's base. In run 16 it moved one cut, the second of those, and in runs 17 to 19 both
   again. `make via-mend-bad` shows the stage failing where it may not move a cut.
-- one `make signoff RECORD=1` from an empty `build/` made both signed-off revisions
-  (flow run 16, 4.4 hours), with one detailed route and no cell added after it; the same
-  commit from an empty `build/` on another machine (flow run 17, 2.2 hours) passed both
-  sign-off runs with the record compared
+- one `make signoff RECORD=1` from an empty `build/` made both signed-off revisions of
+  release 1.3 (flow run 19, 2.4 hours), with one detailed route and no cell added after
+  it, as it had for release 1.2 (flow run 16, 4.4 hours on a slower machine); release
+  1.2's commit from an empty `build/` on another machine (flow run 17, 2.2 hours) passed
+  both sign-off runs with the record compared
 - DRC over the whole die: `make drc-full` runs the flow's deck on 91 flattened tiles of
   each revision (a 1 um halo, and every tap cell within 31 um for the latch-up rule) and
   judges each marker in the tile whose core holds it, against the rules that sign-off's
   draws on the same database judge. Both revisions of run 15 have no marker in a judged
-  rule (`runs/drc_full_run15.txt`), nor have both revisions of run 18
-  (`runs/drc_full_run18.txt`); run 16's base passed too, and its refresh revision's tiles
-  were stopped before they finished. On a clip of run 14's layout the same judge finds the
+  rule (`runs/drc_full_run15.txt`), nor have both revisions of runs 18 and 19
+  (`runs/drc_full_run18.txt`, `runs/drc_full_run19.txt`); run 16's base passed too, and
+  its refresh revision's tiles were stopped before they finished. On a clip of run 14's layout the same judge finds the
   `V1.S.2` marker. `drc-full-bad` must reject bad reports.
 - the block is one flat level, so no flat-timing script across a hierarchy is needed
 
 Open:
 - sign-off's `electrical` check does not apply the constraints' clock transition limit
   (`set_max_transition -clock_path`): with that limit lowered to 20 ps in a scratch copy
-  of both SDCs it still passed run 14's base at every corner, and runs 15's, 16's and 17's
-  when tried again. The row `clock_path_limit` in `signoff/pending` says so, and
+  of both SDCs it still passed run 14's base at every corner, and runs 15's, 16's, 17's
+  and 19's when tried again. The row `clock_path_limit` in `signoff/pending` says so, and
   `make macro-clocks`, which fails above the limit (seen to fail at 20 ps), stands in for
   it.
 - the global-route estimate itself is not corrected. The study of run 13's databases
@@ -134,14 +136,20 @@ Open:
   Correcting the clock nets only, with run 13's figures, takes the mean clock error out
   (22.4 to 2.8 ps at the registers) and leaves the setup spread as it was, but the worst
   hold loss on run 18 moves only from 10.95 to 10.58 ps, so it supports no smaller margin
-  and the flow keeps the kit's estimate (`runs/clock_estimate_probe.rst`). The margin (12 ps) is sized from that run's
-  spread; run 18's own spread, measured the same way, has a worst loss of 10.95 ps near
-  the margin (SRAM inputs 8.38 ps), so the margin covered it by 1.05 ps
-  (`runs/hold_correlation_run18.rst`). Scan shift `SI` paths take 6,748 of the
-  9,805 hold buffers at global route in run 13 (1,001 um2, 9.5% of the standard-cell
-  area); run 18 ends with 9,688 (988.8 um2), 5,769 of them from the clock-tree stage. A
-  probe with the margin at 11 ps placed 9,320 (`runs/hold_margin_probe.rst`), but would
-  have left 0.05 ps over run 18's worst loss and was not routed.
+  and the flow keeps the kit's estimate (`runs/clock_estimate_probe.rst`). The 12 ps
+  margin is sized from run 13's spread; run 18's own spread, measured the same way, has a
+  worst loss of 10.95 ps near the margin (SRAM inputs 8.38 ps), so the margin covered it
+  by 1.05 ps (`runs/hold_correlation_run18.rst`). Run 19's spread is wider: two endpoints
+  lost more than 12 ps (13.20 ps at worst, on the dispatch stage's `write_factor`
+  registers), routed hold read -0.18 ps before the repair stage, and only that stage's
+  clock-slew swaps lifted it to +2.89 ps, so the block kept one detailed route without the
+  margin covering the loss (`runs/hold_correlation_run19.rst`). A 14 ps margin would cover
+  all three measured runs; it was not tried. Scan
+  shift `SI` paths take 6,758 of run 18's 9,689 hold buffers at global route (690 um2,
+  6.5% of the standard-cell area at that stage; all hold buffers 989 um2, 9.4%), and
+  the clock-tree stage placed 5,769 of the 9,689. A probe with the margin at 11 ps placed
+  9,320 (`runs/hold_margin_probe.rst`), but would have left 0.05 ps over run 18's worst
+  loss and was not routed.
 - sign-off's DRC windows do not reach the whole die: it runs the deck on 65 of 325
   windows a draw and favours windows with more wires, and on run 14's base ten draws
   covered 221 windows, the last three adding 3, 2 and 3 (`runs/drc_windows_run14.txt`).
@@ -153,73 +161,82 @@ by commit 97a8313. The changes after the earlier freeze (commit 2fde395) each ha
 reason from the `rtl` check's report (`runs/rtl_check.rst`). A later RTL change needs a
 reason from a report, a review or a failing test.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the base at 1.00 GHz and the refresh at 1.04 GHz of flow run 16, the first
-release that one `make signoff RECORD=1` from an empty `build/` made whole, with both
-revisions' views (GDS, abstract LEF, Liberty at the slow and fast corners under the
-revision's own constraints, netlist with scan, SPEF and the SDC of both modes), the
-integration notes in [doc/integration.rst](doc/integration.rst), and the ECO round's
-timing summary. The design, constraints and flow are those of release 1.1; the layout is
-run 16's own, since its placement mirrors one flip-flop otherwise than the runs before.
-[CHANGES.rst](CHANGES.rst) names the commit of its figures. What is closed and open is
-listed above, and the known weaknesses below.
-
-Since release 1.2, main's flow differs in one stage: the global-route hold margin is
-sized from the measured spread (commit 7ee4b75). Flow run 18 signed off both revisions of
-that flow, and the table above gives its figures; it began at global route on the
-databases of flow run 17, so no build of main from an empty `build/` has been made yet,
-and main is not a release. Release 1.2 stays tagged `v1.2`, with its figures in
-`runs/flow_run16.rst` and its hand-off described in the integration notes.
+Release 1.3 is the base at 1.00 GHz and the refresh at 1.04 GHz of flow run 19, made whole
+by one `make signoff RECORD=1` from an empty `build/`, with both revisions' views (GDS,
+abstract LEF, Liberty at the slow and fast corners under the revision's own constraints,
+netlist with scan, SPEF and the SDC of both modes), the integration notes in
+[doc/integration.rst](doc/integration.rst), and the ECO round's timing summary. Against
+release 1.2 it changes one stage of the flow, the global-route hold margin, which is
+sized from the measured spread: 12 ps for every class, without the SRAM clock pins' extra
+6 ps (commit 7ee4b75). The design, constraints, outline, pins and clock tree settings are
+those of release 1.2. [CHANGES.rst](CHANGES.rst) names the commit of its figures. What is
+closed and open is listed above, and the known weaknesses below. Release 1.2 stays tagged
+`v1.2`, with its figures in `runs/flow_run16.rst`.
 
 Equivalence is proved in two steps. Sign-off's `equiv` proves each revision's netlist
 equal to the synthesised netlist of the frozen RTL (with `scan_en` at 0). Its `rtl` check
-compares each netlist with the RTL itself by proof, except 46 of 38,648 compare points
-(the lane multiplier products `s2_product`), which rest on 64 random runs of 20,000
-cycles. Neither revision is proved equal to the RTL at those points.
+compares each netlist with the RTL itself by proof, except 47 of 38,648 compare points in
+run 19 (46 in runs 16 to 18), all of them lane multiplier products `s2_product`, which
+rest on 64 random runs of 20,000 cycles. Neither revision is proved equal to the RTL at
+those points.
 
 ## Known weaknesses
 
 - The detailed router keeps V1 to the technology LEF's single spacing of 18 nm, not to
   the deck's 23 nm at the corners, so every route relies on the via-mend stage, which
   moves a cut only along its M2 track and within 60 nm, and fails the flow where it
-  cannot. Runs 15, 17 and 18 needed two moves, run 16 one.
+  cannot. Runs 15, 17, 18 and 19 needed two moves, run 16 one.
 - The whole-die DRC is the project's own run of the flow's deck, in 91 flattened tiles
   with a 1 um halo; a marker counts in the tile whose core holds its centre. Sign-off's
   own DRC still checks 65 windows a draw.
 - The global-route hold margin rests on the kit's layer estimate, which reads M2 55%
   more resistive than extraction and the tree's trunk nets 31% more capacitive, and is
   sized from two runs' measured spread (worst loss 10.6 ps in run 13 and 10.95 ps in run
-  18, against the 12 ps margin). A correction of the clock nets' estimate removes the
-  clock error's mean, not its spread from sink to sink, which is what sizes the margin.
-- The 46 multiplier compare points above rest on random simulation, not on proof.
+  18, against the 12 ps margin); run 19's worst loss was 13.20 ps, over the margin. A
+  correction of the clock nets' estimate removes the clock error's mean, not its spread
+  from sink to sink, which is what sizes the margin.
+- The 47 multiplier compare points above rest on random simulation, not on proof.
 - The staging-write latency (15 cycles against 18) is measured by a probe bound into the
   bench on the RTL (`make staging-latency`), not as a figure of sign-off's bench: that
   bench may not reach inside the design, so it measures acceptance to the first output
   beat (21 cycles against a derived 24). The row `staging_write_latency` in
   `signoff/pending` says so.
-- Margins at sign-off are small: hold +2.5 ps at FF
-  (`u_front.u_scan.g_entry[2].word_stored[20]_reg` to `u_front.u_dispatch.write_factor[20]_reg/D`;
-  the repair stage's floor is 2 ps), setup +11.8 ps at SS and +10.0 ps at 0.962 ns, and
-  the worst signal slew 301.5 ps at SS against 320 ps (run 18).
+- Margins at sign-off are small: hold +2.4 ps at FF (`batch0_ready` to
+  `u_port0.u_skid.entry2[128]_reg/D`; the repair stage's floor is 2 ps), setup +10.6 ps
+  at SS and +10.0 ps at 0.962 ns, and the worst signal slew 286.9 ps at SS against 320 ps
+  (run 19).
+- The flow's sessions load the slow and the fast corner together, so the register that
+  the port budgets are set against (the one nearest the mean clock arrival) is chosen
+  otherwise than in sign-off, which loads one corner a session. In run 19 the flow's final
+  report reads hold at FF as -7.40 ps on `batch0_ready` to
+  `u_port0.u_skid.entry2[128]_reg/D`, where sign-off reads +2.37 ps; in run 18 both read
+  +2.46 ps. The flow's hold on port paths can therefore differ from sign-off's by some
+  10 ps, and nothing in the flow bounds it in the optimistic direction
+  (`runs/flow_run19.rst`). The repair stage also judges hold under the register chosen
+  before its own clock swaps.
 - Routing only the nets that a change touches has not worked on this block (flow runs 7
   to 9: DRT-1231 or no convergence), so any cell added after routing costs a detailed
   route of every signal net (two hours on the machine of run 16, 50 to 55 minutes on that of
-  runs 17 and 18). Runs 14 to 18 needed none, but the repair stage can still buffer a net that its driver's SLVT twin
-  does not mend, and hold buffers after routing have the same cost.
+  runs 17 to 19). Runs 14 to 19 needed none, but the repair stage can still buffer a net
+  that its driver's SLVT twin does not mend, and hold buffers after routing have the same
+  cost.
 - The SRAM timing views are typical only and carry twice the standard cells' derate, so
   every path through a macro is an estimate, as sign-off notes.
-- The placement stage did not repeat across machines: run 16, from the same inputs as
-  run 13, mirrored one flip-flop otherwise (19,929 cells mirrored against 19,930), so its
-  figures differ from run 15's by up to 1.3 ps of setup and 0.2 ps of hold. Two runs of the
-  stage on the machine of run 16 wrote the same DEF byte for byte. Run 17, on a third
-  machine, mirrored 19,930 as run 13 did, and its routed figures differ from both runs 15
-  and 16 (setup +9.0 ps at SS); sign-off's record comparison passed it within tolerance.
-  A checkout on another machine may therefore not repeat the recorded figures exactly.
+- The placement stage does not always repeat, even on one machine at the same thread
+  count. Its mirroring step (`optimize_mirroring`) mirrored 19,930 cells in runs 13 and 17
+  and 19,929 in runs 16 and 19; runs 17 and 19 ran on the same machine from the same
+  inputs, and their placed DEFs differ only in the orientation of three cells. Global
+  placement and legalisation repeated. An upstream OpenROAD change (pull request 10573)
+  makes that step deterministic; the installed build (26Q2) still shows the difference.
+  Run 16's figures differ from run 15's by up to 1.3 ps of setup and 0.2 ps of hold, and
+  run 17's from both (setup +9.0 ps at SS); sign-off's record comparison passed run 17
+  within tolerance. A checkout may therefore not repeat the recorded figures exactly.
 - From an empty `build/` the whole `make signoff` takes 4.4 hours on the machine of run
   16 (global route 48 minutes, detailed route two hours, then about an hour for both
-  sign-off runs, the ECO round and the checks) and 2.2 hours on that of run 17, so a
-  change before global route costs half a working day or more.
+  sign-off runs, the ECO round and the checks) and 2.2 to 2.4 hours on that of runs 17 and
+  19, so a change before global route costs half a working day or more.
 - The clash of net and instance names comes from the clock tree stage's leaf balancing,
   and is mended two stages later by renaming the nets (`flow/route_extract.tcl`); it
   belongs where the names arise.
@@ -271,14 +288,14 @@ in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 `build/` may be a link to a cache folder; every result rebuilds from the checkout. Stages
 run on 8 threads (`THREADS`), and the detailed router on 14 (`ROUTE_THREADS`); results
-repeat only at the same counts (and across machines, not always: see Known weaknesses).
+repeat only at the same counts (and even then not always: see Known weaknesses).
 From an empty `build/`, the stages to the routed extraction took 3.2 hours in flow run
 16, two of them in detailed routing, and the repair stages to the final database 9
 minutes more. The base's sign-off and the ECO round with its sign-off run side by side
 after that, with the project's checks, the views of both revisions and their read-back,
-in about an hour: 4.4 hours in all. On the machine of flow run 17 the same build took 2.2
-hours (detailed routing 50 minutes). Each stage saves its database, and `make` goes on
-from the first stage whose inputs' content changed.
+in about an hour: 4.4 hours in all. On the machine of flow runs 17 and 19 the same build
+took 2.2 and 2.4 hours (detailed routing 50 and 54 minutes). Each stage saves its
+database, and `make` goes on from the first stage whose inputs' content changed.
 
 ## Documents
 
