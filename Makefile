@@ -79,21 +79,21 @@ $(STAMPS)/detail_route: $(STAMPS)/route FORCE
 	@$(STAMP) $@ $< flow/detail_route.tcl flow/setup.tcl $(SDC_FILE) --setting ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(STAMPS)/route_extract: $(STAMPS)/detail_route FORCE
-	@$(STAMP) $@ $< flow/route_extract.tcl flow/cut_resistance.tcl flow/setup.tcl $(SDC_FILE)
+	@$(STAMP) $@ $< flow/route_extract.tcl flow/cut_resistance.tcl flow/routed_design.tcl flow/setup.tcl $(SDC_FILE)
 
 $(STAMPS)/route_repair: $(STAMPS)/route_extract FORCE
-	@$(STAMP) $@ $< flow/route_repair.tcl flow/reroute.tcl flow/port_registers.tcl flow/setup.tcl $(SDC_FILE) \
+	@$(STAMP) $@ $< flow/route_repair.tcl flow/reroute.tcl flow/port_registers.tcl flow/routed_design.tcl flow/setup.tcl $(SDC_FILE) \
 	  --setting ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(STAMPS)/route_swap: $(STAMPS)/route_repair FORCE
 	@$(STAMP) $@ $< flow/route_swap.tcl flow/route_swap_apply.tcl flow/reroute.tcl flow/extract.tcl flow/cut_resistance.tcl \
-	  flow/setup.tcl $(SDC_FILE)
+	  flow/routed_design.tcl flow/setup.tcl $(SDC_FILE)
 
 $(STAMPS)/via_mend: $(STAMPS)/route_swap FORCE
 	@$(STAMP) $@ $< flow/via_mend.py
 
 $(STAMPS)/finish: $(STAMPS)/via_mend FORCE
-	@$(STAMP) $@ $< flow/finish.tcl flow/cut_resistance.tcl flow/setup.tcl $(SDC_FILE)
+	@$(STAMP) $@ $< flow/finish.tcl flow/cut_resistance.tcl flow/routed_design.tcl flow/setup.tcl $(SDC_FILE)
 
 # Synthesis
 $(BUILD)/1_synth.v: $(STAMPS)/synth $(KIT_LIBS)

@@ -1,9 +1,8 @@
 # Finish: fill, final database, DEF and netlist, then extracted parasitics and timing at both corners
 source flow/setup.tcl
+source flow/routed_design.tcl
 set ::clock_tree_built 1
-read_design $build/6_6_via_mend.odb
-set_propagated_clock [all_clocks]
-set_false_path -setup -from [get_ports test_mode]
+read_layout $build/6_6_via_mend.odb
 
 # Fill
 # Each threshold voltage has its own implant layer, so every flavour needs its own fillers.
@@ -23,9 +22,7 @@ set_cut_resistance $platform
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
+read_routed_timing $build/final.spef
 
 # Reports
 set reports $build/reports

@@ -1,7 +1,8 @@
 # Routed database with Verilog-safe names, and its extracted parasitics for the repair stage
 source flow/setup.tcl
+source flow/routed_design.tcl
 set ::clock_tree_built 1
-read_design $build/6_route.odb
+read_layout $build/6_route.odb
 set block [ord::get_db_block]
 
 # Names
@@ -26,11 +27,7 @@ set_cut_resistance $platform
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_3_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_3_route.spef
-}
-set_propagated_clock [all_clocks]
-set_false_path -setup -from [get_ports test_mode]
+read_routed_timing $build/6_3_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators

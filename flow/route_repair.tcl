@@ -3,10 +3,11 @@
 source flow/setup.tcl
 source flow/reroute.tcl
 source flow/port_registers.tcl
+source flow/routed_design.tcl
 set ::clock_tree_built 1
-read_design $build/6_3_route_named.odb
-set_propagated_clock [all_clocks]
-set_false_path -setup -from [get_ports test_mode]
+
+# Parasitics of the routed wires, extracted in a session of their own (flow/route_extract.tcl)
+read_routed_design $build/6_3_route_named.odb $build/6_3_route.spef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -18,10 +19,6 @@ proc step_done {name} {
   puts [format "step %s at %d s" $name [expr {[clock seconds] - $::clock_start}]]
 }
 
-# Parasitics of the routed wires, extracted in a session of their own (flow/route_extract.tcl)
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_3_route.spef
-}
 report_worst_slack -max
 report_worst_slack -min
 

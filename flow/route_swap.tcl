@@ -7,13 +7,9 @@
 # made of a hold cell (HB1xp67, 141 ps).
 source flow/setup.tcl
 source flow/reroute.tcl
+source flow/routed_design.tcl
 set ::clock_tree_built 1
-read_design $build/6_4_route_repair.odb
-set_propagated_clock [all_clocks]
-set_false_path -setup -from [get_ports test_mode]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_4_route_repair.spef
-}
+read_routed_design $build/6_4_route_repair.odb $build/6_4_route_repair.spef
 set block [ord::get_db_block]
 report_worst_slack -max
 report_worst_slack -min
