@@ -256,11 +256,12 @@ the sign-off runs of run 14. The intro's columns apply, with the flow run that c
      - The flow's final report read hold at FF as -7.40 ps on ``batch0_ready`` to
        ``u_port0.u_skid.entry2[128]_reg/D``, where sign-off read +2.37 ps. The port
        budgets are set against the register nearest the mean clock arrival, chosen when
-       the constraints are read; with both corners loaded the flow's sessions choose
-       another register than sign-off, which loads one corner a session. The repair
-       stage also keeps the register that it chose before its own clock swaps.
+       the constraints are read, and the flow's stages read them before any parasitics,
+       so the choice rests on timing without wires. Read after the SPEF, the same path
+       reads +2.61 ps.
      - moderate
-     - Not fixed. Sign-off's figure counts. The flow's hold on port paths was 9.8 ps
-       more pessimistic here, and nothing in the flow bounds the difference in the
-       optimistic direction.
-     - open; flow run 19 (``runs/flow_run19.rst``)
+     - The stages after routing read their extraction before the constraints
+       (``flow/routed_design.tcl``), as the ECO round already did. The stages before
+       routing still read the constraints before any parasitics estimate.
+     - closed after routing: flow run 20 made run 19's final database and its final
+       report reads +2.61 ps (``runs/flow_run20.rst``); open before routing

@@ -26,7 +26,8 @@ Two things had to be mended on the way:
   only in part (STA-1652). The probe renames them in memory with the ``_net`` suffix of
   ``flow/route_extract.tcl``, and stops if a SPEF net is missing from the database.
 - The SPEF that ``estimate_parasitics -spef_file`` writes leaves out the capacitance on
-  pin nodes, although each net's total counts it (OpenROAD issue 11482, open): 7.2 pF
+  pin nodes, although each net's total counts it (reported upstream as "estimate_parasitics
+  -spef_file: is the missing \*CAP on pin nodes intended?", still open): 7.2 pF
   over the block, which moved hold by up to 4.7 ps when read back. The merge puts each
   net's missing capacitance back on its pin nodes, and the kit's estimate written and
   read back this way must time within 0.25 ps of the estimate in memory at every

@@ -42,7 +42,9 @@ this machine, from run 16's grid database at the same 8 threads, wrote the same 
 16 byte for byte, so the stage repeats on one machine; run 13 was made on an earlier
 machine of the same kind, and the cause of the difference was not found. An upstream
 change to make ``optimize_mirroring`` deterministic exists (OpenROAD pull request 10573);
-whether the installed build holds it was not checked.
+whether the installed build holds it was not checked. Runs 17 and 19, later and on one
+machine, mirrored 19,930 and 19,929 cells from the same inputs, so the stage does not
+always repeat on one machine either (``flow_run19.rst``).
 
 Sign-off
 --------

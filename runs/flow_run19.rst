@@ -95,14 +95,22 @@ The flow's own final report (``7_final_hold.rpt``) reads hold at FF as -7.40 ps,
 ``batch0_ready`` to ``u_port0.u_skid.entry2[128]_reg/D``, where sign-off reads +2.37 ps
 on the same path. The port budgets are set against the register nearest the mean clock
 arrival (``at_mean_arrival``), and that register is chosen when the constraints are read.
-The flow's sessions load the slow and the fast corner together, so they take the
-register nearest the mean at both at once
-(``u_pipes.g_pipe[0].u_walker.g_row[0].u_row.index[0]_reg/CLK``, 218.5 ps early at FF),
-while sign-off times each corner in a session of its own and takes
-``u_port2.g_slot[0].triangles[3]_reg/CLK`` (228.2 ps). The repair stage judged hold under
-the register that it had read before its seven clock swaps (+2.89 ps after them), which
-is close to sign-off's figure; the swap stage, reading the constraints afresh, got the
-other register. In run 18 the flow's stages and sign-off read the same worst hold (+2.46 ps).
-Here the flow's figure was 9.8 ps more pessimistic than sign-off's; nothing in the flow
-bounds the difference in the other direction, and sign-off's figure is the one that
-counts. This is listed under Known weaknesses.
+The flow's stages read the constraints with the database (``read_design`` in
+``flow/setup.tcl``), before the routed parasitics, so the choice rests on timing without
+wires. The finish stage took
+``u_pipes.g_pipe[0].u_walker.g_row[0].u_row.index[0]_reg/CLK``, whose clock reaches it at
+218.5 ps at FF; sign-off, with its extraction loaded, took
+``u_port2.g_slot[0].triangles[3]_reg/CLK`` at 228.2 ps. A session that reads the same
+final database and SPEF first and the constraints after them read the path at +2.61 ps
+(reference ``u_port3.u_prefetch.g_entry[3].word_b[55]_reg/CLK``); the 0.24 ps left
+against sign-off comes from loading both corners at once, where sign-off loads one. The
+ECO round reads its parasitics before its constraints, and its own session read hold at
+FF as +2.6 ps.
+
+The repair stage, which also read the constraints before its parasitics, judged hold at
++2.89 ps after its seven clock swaps, close to sign-off's figure by chance; the swap stage
+got -7.40 ps. In run 18 the flow's stages and sign-off read the same worst hold (+2.46
+ps). Here the flow's figure was 9.8 ps more pessimistic than sign-off's; nothing bounds
+the difference in the other direction, and sign-off's figure is the one that counts.
+Reading the parasitics before the constraints in the stages after routing removes most
+of it; that change was made after this run (commit d2fd189, ``flow_run20.rst``).

@@ -46,8 +46,12 @@ it placed no hold buffer and the block kept one detailed route; sign-off read +2
 FF. That outcome came from the clock step, not from the margin.
 
 So the 12 ps margin, sized from runs 13 and 18, did not cover run 19's spread. A margin
-of 14 ps would have covered all three runs; it was not tried, and its hold cells are not
-counted. The global-route database holds 9,734 hold buffers (run 18: 9,689), by the
+of 14 ps would have covered the losses of all three runs. ``scripts/hold_margin_probe.sh``
+ran the global-route stage at 14 ps on run 19's clock tree (4 threads): it placed 10,395
+hold cells (1,060.9 um\ :sup:`2`, 662 more than the flow's stage), but its repair stopped
+short again (RSZ-0064) and left the worst endpoint at +1.96 ps on the estimate, with setup
+at -9.9 ps. A larger margin alone therefore does not hold every endpoint above it either;
+the probe's database was not routed. The global-route database holds 9,734 hold buffers (run 18: 9,689), by the
 class of the endpoints that each drives:
 
 .. code-block:: text

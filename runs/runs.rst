@@ -72,6 +72,9 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 19   3      55,205  11,851  detailed   -17.6     --        -0.2       0         0      --          Release 1.3 from an empty build (flow_run19.rst)
 19   3      55,205  11,851  repair     +10.6     0         -7.4       --        0      --          Release 1.3 from an empty build (flow_run19.rst)
 19   3      55,205  11,851  sign-off   +10.6     0         +2.4       --        0      16,773      Release 1.3 from an empty build (flow_run19.rst)
+20   3      55,205  11,851  detailed   -17.6     --        -0.2       0         0      --          Extraction before constraints (flow_run20.rst)
+20   3      55,205  11,851  repair     +10.6     0         +2.6       --        0      --          Extraction before constraints (flow_run20.rst)
+20   3      55,205  11,851  sign-off   +10.6     0         +2.4       --        0      16,773      Extraction before constraints (flow_run20.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
 Run 16 is one ``make signoff RECORD=1`` from an empty build of a commit whose stages'
@@ -90,8 +93,9 @@ Run 15 goes on from run 14's threshold swaps with the via-mend stage, which move
 cuts that broke the deck's corner spacing; every sign-off figure is as in run 14.
 
 Run 19's repair row gives the flow's hold after the swap stage, -7.4 ps on a port path
-that sign-off reads at +2.4 ps: the flow's sessions, with both corners loaded, set the
-port budgets against another register than sign-off does (``flow_run19.rst``).
+that sign-off reads at +2.4 ps: the flow's stages read the constraints before the
+parasitics, so they set the port budgets against another register than sign-off does
+(``flow_run19.rst``). Run 20 reads the parasitics first and gives +2.6 ps there.
 
 Run 14 shares its stages up to the routed extraction with run 13 and goes on from there
 with a repair stage that adds no cell, so the block has one detailed route. Its repair

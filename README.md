@@ -23,8 +23,10 @@ and the views of both revisions. The record is [runs/flow_run19.rst](runs/flow_r
 the sign-off excerpts are `runs/signoff_run19.txt` and `runs/signoff_eco_run19.txt`, the
 ECO round's timing summary is `runs/eco_round1_summary_run19.txt`, the project's clock and
 scan enable checks are `runs/clocks_run19.txt`, the whole-die DRC is
-`runs/drc_full_run19.txt`, and the figures are in `runs/signoff.csv`. All flow runs are
-listed in [runs/runs.rst](runs/runs.rst).
+`runs/drc_full_run19.txt`, and the figures are in `runs/signoff.csv`. Main's flow after
+release 1.3 (commit d2fd189) made the same final database and the same sign-off figures
+in flow run 20 (`runs/flow_run20.rst`). All flow runs are listed in
+[runs/runs.rst](runs/runs.rst).
 
 | target | specification | base, 1.00 GHz (flow run 19, commit 973d27f) | refresh, 1.04 GHz, 0.962 ns (flow run 19, ECO round 1) |
 | --- | --- | --- | --- |
@@ -119,6 +121,12 @@ Closed:
   (`runs/drc_full_run18.txt`, `runs/drc_full_run19.txt`); run 16's base passed too, and
   its refresh revision's tiles were stopped before they finished. On a clip of run 14's layout the same judge finds the
   `V1.S.2` marker. `drc-full-bad` must reject bad reports.
+- the flow's hold on port paths against sign-off's: run 19's finish stage read -7.40 ps on
+  `batch0_ready` to `u_port0.u_skid.entry2[128]_reg/D`, which sign-off read at +2.37 ps,
+  because the stages after routing read the constraints, and with them the register that
+  the port budgets are set against, before the extraction. Since commit d2fd189 they read
+  the extraction first (`flow/routed_design.tcl`); run 20 made the same final database as
+  run 19 and its final report reads +2.61 ps (`runs/flow_run20.rst`)
 - the block is one flat level, so no flat-timing script across a hierarchy is needed
 
 Open:
@@ -143,8 +151,9 @@ Open:
   lost more than 12 ps (13.20 ps at worst, on the dispatch stage's `write_factor`
   registers), routed hold read -0.18 ps before the repair stage, and only that stage's
   clock-slew swaps lifted it to +2.89 ps, so the block kept one detailed route without the
-  margin covering the loss (`runs/hold_correlation_run19.rst`). A 14 ps margin would cover
-  all three measured runs; it was not tried. Scan
+  margin covering the loss (`runs/hold_correlation_run19.rst`). A probe of the stage at
+  14 ps placed 662 more hold cells but left one endpoint at +1.96 ps on the estimate, so a
+  larger margin alone does not settle it. Scan
   shift `SI` paths take 6,758 of run 18's 9,689 hold buffers at global route (690 um2,
   6.5% of the standard-cell area at that stage; all hold buffers 989 um2, 9.4%), and
   the clock-tree stage placed 5,769 of the 9,689. A probe with the margin at 11 ps placed
@@ -172,8 +181,15 @@ release 1.2 it changes one stage of the flow, the global-route hold margin, whic
 sized from the measured spread: 12 ps for every class, without the SRAM clock pins' extra
 6 ps (commit 7ee4b75). The design, constraints, outline, pins and clock tree settings are
 those of release 1.2. [CHANGES.rst](CHANGES.rst) names the commit of its figures. What is
-closed and open is listed above, and the known weaknesses below. Release 1.2 stays tagged
-`v1.2`, with its figures in `runs/flow_run16.rst`.
+closed and open is listed above, and the known weaknesses below. Release 1.3 is tagged
+`v1.3`, and release 1.2 stays tagged `v1.2`, with its figures in `runs/flow_run16.rst`.
+
+Since release 1.3, main's flow differs in how the stages after routing read a database:
+the extraction comes before the constraints (commit d2fd189). Flow run 20 ran that flow
+from run 19's detailed route and made the same final database (DEF and netlist byte for
+byte, the SPEF but for its date), with sign-off's figures equal to run 19's (`SIGNOFF
+PASS` 28 and 29, and `--release` PASS 29 and 30 in `runs/signoff_release_run20.txt`). No
+build of main from an empty `build/` has been made, so main is not a release.
 
 Equivalence is proved in two steps. Sign-off's `equiv` proves each revision's netlist
 equal to the synthesised netlist of the frozen RTL (with `scan_en` at 0). Its `rtl` check
@@ -207,15 +223,14 @@ those points.
   `u_port0.u_skid.entry2[128]_reg/D`; the repair stage's floor is 2 ps), setup +10.6 ps
   at SS and +10.0 ps at 0.962 ns, and the worst signal slew 286.9 ps at SS against 320 ps
   (run 19).
-- The flow's sessions load the slow and the fast corner together, so the register that
-  the port budgets are set against (the one nearest the mean clock arrival) is chosen
-  otherwise than in sign-off, which loads one corner a session. In run 19 the flow's final
-  report reads hold at FF as -7.40 ps on `batch0_ready` to
-  `u_port0.u_skid.entry2[128]_reg/D`, where sign-off reads +2.37 ps; in run 18 both read
-  +2.46 ps. The flow's hold on port paths can therefore differ from sign-off's by some
-  10 ps, and nothing in the flow bounds it in the optimistic direction
-  (`runs/flow_run19.rst`). The repair stage also judges hold under the register chosen
-  before its own clock swaps.
+- The port budgets are set against the register nearest the mean clock arrival, chosen
+  when the constraints are read. The stages after routing now read their extraction
+  first (commit d2fd189), but the placement, clock-tree and global-route stages still
+  read the constraints before any parasitics estimate, so their hold repair on port paths
+  works against a register chosen on timing without wires. Every flow session also loads
+  both corners at once, which left 0.24 ps between the flow's final hold report and
+  sign-off's in run 20 (`runs/flow_run20.rst`), and the repair stage judges hold against
+  the register that it chose before its own clock swaps.
 - Routing only the nets that a change touches has not worked on this block (flow runs 7
   to 9: DRT-1231 or no convergence), so any cell added after routing costs a detailed
   route of every signal net (two hours on the machine of run 16, 50 to 55 minutes on that of
@@ -228,8 +243,9 @@ those points.
   count. Its mirroring step (`optimize_mirroring`) mirrored 19,930 cells in runs 13 and 17
   and 19,929 in runs 16 and 19; runs 17 and 19 ran on the same machine from the same
   inputs, and their placed DEFs differ only in the orientation of three cells. Global
-  placement and legalisation repeated. An upstream OpenROAD change (pull request 10573)
-  makes that step deterministic; the installed build (26Q2) still shows the difference.
+  placement and legalisation repeated. An upstream OpenROAD change ("dpl: make
+  optimize_mirroring deterministic") addresses that step; the installed build (26Q2)
+  still shows the difference.
   Run 16's figures differ from run 15's by up to 1.3 ps of setup and 0.2 ps of hold, and
   run 17's from both (setup +9.0 ps at SS); sign-off's record comparison passed run 17
   within tolerance. A checkout may therefore not repeat the recorded figures exactly.
