@@ -136,29 +136,27 @@ Open:
   and 19's when tried again. The row `clock_path_limit` in `signoff/pending` says so, and
   `make macro-clocks`, which fails above the limit (seen to fail at 20 ps), stands in for
   it.
-- the global-route estimate itself is not corrected. The study of run 13's databases
-  found the cause of its hold spread: near the margin two thirds of the loss is clock
-  skew, because the kit's estimate gives M2 55% more resistance than extraction and the
-  tree's trunk nets 31% more capacitance. Layer figures at the extraction's values narrow
-  the hold spread but widen the setup spread (`runs/hold_correlation_run13.rst`).
-  Correcting the clock nets only, with run 13's figures, takes the mean clock error out
-  (22.4 to 2.8 ps at the registers) and leaves the setup spread as it was, but the worst
-  hold loss on run 18 moves only from 10.95 to 10.58 ps, so it supports no smaller margin
-  and the flow keeps the kit's estimate (`runs/clock_estimate_probe.rst`). The 12 ps
-  margin is sized from run 13's spread; run 18's own spread, measured the same way, has a
-  worst loss of 10.95 ps near the margin (SRAM inputs 8.38 ps), so the margin covered it
-  by 1.05 ps (`runs/hold_correlation_run18.rst`). Run 19's spread is wider: two endpoints
-  lost more than 12 ps (13.20 ps at worst, on the dispatch stage's `write_factor`
-  registers), routed hold read -0.18 ps before the repair stage, and only that stage's
-  clock-slew swaps lifted it to +2.89 ps, so the block kept one detailed route without the
-  margin covering the loss (`runs/hold_correlation_run19.rst`). A probe of the stage at
-  14 ps placed 662 more hold cells but left one endpoint at +1.96 ps on the estimate, so a
-  larger margin alone does not settle it. Scan
-  shift `SI` paths take 6,758 of run 18's 9,689 hold buffers at global route (690 um2,
-  6.5% of the standard-cell area at that stage; all hold buffers 989 um2, 9.4%), and
-  the clock-tree stage placed 5,769 of the 9,689. A probe with the margin at 11 ps placed
-  9,320 (`runs/hold_margin_probe.rst`), but would have left 0.05 ps over run 18's worst
-  loss and was not routed.
+- the global-route hold margin does not cover every run's spread, and its estimate is
+  the kit's. The 12 ps margin is sized from run 13's spread (worst loss 10.6 ps), and run
+  18's, measured the same way, stayed inside it (10.95 ps,
+  `runs/hold_correlation_run18.rst`). Run 19's did not: two endpoints lost more than
+  12 ps (13.20 ps at worst, on the dispatch stage's `write_factor` registers), routed hold
+  read -0.18 ps before the repair stage, and only that stage's clock-slew swaps lifted it
+  to +2.89 ps, so the block kept one detailed route without the margin covering the loss
+  (`runs/hold_correlation_run19.rst`). A probe of the stage at 14 ps placed 662 more hold
+  cells but left one endpoint at +1.96 ps on the estimate, so a larger margin alone does
+  not settle it. The cause of the spread is known: near the margin two thirds of the loss
+  is clock skew, because the kit's estimate gives M2 55% more resistance than extraction
+  and the tree's trunk nets 31% more capacitance. Layer figures at the extraction's
+  values narrow the hold spread but widen the setup spread
+  (`runs/hold_correlation_run13.rst`), and correcting the clock nets only takes the mean
+  clock error out (22.4 to 2.8 ps at the registers) but moves run 18's worst loss only
+  from 10.95 to 10.58 ps (`runs/clock_estimate_probe.rst`). Scan shift `SI` paths take
+  6,758 of run 18's 9,689 hold buffers at global route (690 um2, 6.5% of the
+  standard-cell area at that stage; all hold buffers 989 um2, 9.4%), and the clock-tree
+  stage placed 5,769 of the 9,689. A probe with the margin at 11 ps placed 9,320
+  (`runs/hold_margin_probe.rst`), but would have left 0.05 ps over run 18's worst loss and
+  was not routed.
 - sign-off's DRC windows do not reach the whole die: it runs the deck on 65 of 325
   windows a draw and favours windows with more wires, and on run 14's base ten draws
   covered 221 windows, the last three adding 3, 2 and 3 (`runs/drc_windows_run14.txt`).
@@ -209,8 +207,8 @@ those points.
   own DRC still checks 65 windows a draw.
 - The global-route hold margin rests on the kit's layer estimate, which reads M2 55%
   more resistive than extraction and the tree's trunk nets 31% more capacitive, and is
-  sized from two runs' measured spread (worst loss 10.6 ps in run 13 and 10.95 ps in run
-  18, against the 12 ps margin); run 19's worst loss was 13.20 ps, over the margin. A
+  sized from run 13's measured spread (worst loss 10.6 ps; run 18: 10.95 ps) against the
+  12 ps margin; run 19's worst loss was 13.20 ps, over the margin. A
   correction of the clock nets' estimate removes the clock error's mean, not its spread
   from sink to sink, which is what sizes the margin.
 - The 47 multiplier compare points above rest on random simulation, not on proof.
