@@ -251,6 +251,10 @@ those points.
   16 (global route 48 minutes, detailed route two hours, then about an hour for both
   sign-off runs, the ECO round and the checks) and 2.2 to 2.4 hours on that of runs 17 and
   19, so a change before global route costs half a working day or more.
+- `flow/routed_design.tcl` repeats the three layer lines of `read_design` in
+  `flow/setup.tcl`, so that the change to the routed stages left every other stage's
+  inputs as they were. Both belong in one procedure in `flow/setup.tcl`, which every
+  stage reads, so moving them there costs a build from an empty `build/`.
 - The clash of net and instance names comes from the clock tree stage's leaf balancing,
   and is mended two stages later by renaming the nets (`flow/route_extract.tcl`); it
   belongs where the names arise.
