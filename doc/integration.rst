@@ -182,7 +182,9 @@ Resets
 ------
 
 Both resets are active low and synchronous, so ``clk`` must run while either is asserted.
-``rst_n`` goes through a pin register and one fan-out stage. ``s_axi_aresetn`` belongs to
+``rst_n`` goes through a pin register and one fan-out stage, and also reaches the
+``patch_ready`` flip-flop through one gate, so that the patch input closes at the first edge
+that samples it. ``s_axi_aresetn`` belongs to
 the AXI group and is sampled only where ``axi_aclken`` is high, so the chip must keep
 ``axi_aclken`` running during an AXI reset. Each reset can be used alone, and the interface
 specification (Interface of tess_out, section Resets) gives what each one does at the pins.

@@ -169,10 +169,13 @@ Resets
 reset                            effect
 ===============================  ==================================================================
 core reset (``rst_n``)           Flushes the pipeline, the slots, the staged batches and the
-                                 counters, and sets the draw tag to 31 and the bases to 0. From at
-                                 most 4 cycles after it is asserted until up to 4 cycles after it
-                                 ends, ``patch_ready`` and every ``batchN_valid`` are low.
-                                 ``BATCH_SIZE`` and ``PORT_ENABLE`` keep their values.
+                                 counters, and sets the draw tag to 31 and the bases to 0.
+                                 ``patch_ready`` is low from the cycle after the first ``clk``
+                                 edge that samples ``rst_n`` low until up to 4 cycles after the
+                                 reset ends; a patch taken at that first edge is flushed. Every
+                                 ``batchN_valid`` is low from at most 4 cycles after the reset is
+                                 asserted until up to 4 cycles after it ends. ``BATCH_SIZE`` and
+                                 ``PORT_ENABLE`` keep their values.
 AXI reset (``s_axi_aresetn``)    Returns ``BATCH_SIZE`` and ``PORT_ENABLE`` to their reset values and
                                  drops the AXI transaction in progress. From at most 4 cycles after
                                  it is asserted until up to 4 cycles after it ends,

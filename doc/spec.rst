@@ -369,7 +369,9 @@ the design to the sampling rule. ``s_axi_aresetn`` belongs to the AXI group, so 
 register loads only at those edges too. There is no other clock and no asynchronous
 input, so the block has no clock-domain crossing.
 
-Both resets are synchronous and pass through registered trees. Clock gates are ``ICG``
+Both resets are synchronous and pass through registered trees. The core reset also closes
+``patch_ready`` from the pin, ahead of its tree, so that no patch is taken at an edge at
+which the logic behind the input is being reset. Clock gates are ``ICG``
 cells behind ``tess_clock_gate``, whose test enable comes from ``scan_en`` and which
 opens while its domain's reset is asserted, so that gated registers reset too. SRAM
 clocks are gated by their access enables.

@@ -5,6 +5,7 @@ module tess_front
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         reset_early,
   input  logic         scan_en,
 
   // patch input pins
@@ -55,6 +56,7 @@ module tess_front
   tess_slot_ctrl u_slot_ctrl (
     .clk        (clk),
     .rst        (rst),
+    .reset_early(reset_early),
     .patch_valid(patch_valid),
     .accepted   (descriptor_valid),
     .released   (released),

@@ -61,11 +61,13 @@ module tess_out #(
 
   // core reset
   logic rst;
+  logic reset_early;
 
   tess_reset_tree u_reset (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .rst  (rst)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst        (rst),
+    .reset_early(reset_early)
   );
 
   // configuration and events
@@ -94,6 +96,7 @@ module tess_out #(
   tess_front u_front (
     .clk             (clk),
     .rst             (rst),
+    .reset_early     (reset_early),
     .scan_en         (scan_en),
     .patch_valid     (patch_valid),
     .patch_ready     (patch_ready),

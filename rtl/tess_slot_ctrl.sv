@@ -2,6 +2,7 @@
 module tess_slot_ctrl (
   input  logic clk,
   input  logic rst,
+  input  logic reset_early,
   input  logic patch_valid,
   input  logic accepted,
   input  logic released,
@@ -38,7 +39,8 @@ module tess_slot_ctrl (
     end else begin
       held        <= held_next;
       released_q  <= released;
-      patch_ready <= ready_next;
+      // closed from the first edge that samples the core reset, until rst takes over
+      patch_ready <= ready_next & ~reset_early;
     end
   end
 

@@ -271,8 +271,11 @@ those points.
   bit that is always zero, and an address that is reloaded with the value it holds).
 - The scan chains hold 740 or 741 flip-flops against the plan's 700, because the RTL has
   11,851 flip-flops and the 16 scan ports are fixed.
-- The ``patch_ready`` flip-flop has one gate on the ``patch_valid`` path, so that the 512th
-  slot can be offered; every other port is registered with no logic in front of it.
+- The ``patch_ready`` flip-flop has logic in front of it: one gate on the ``patch_valid``
+  path, so that the 512th slot can be offered, and the ``rst_n`` pin, so that the patch input
+  closes at the first edge that samples a core reset rather than two edges later, when the
+  reset tree's output reaches the logic behind it. Every other output port is registered
+  with no logic in front of it.
 - RTL assertions in the scan window and dispatch fire when simulation starts from random
   flip-flop values before the reset has reached them. Sign-off simulations start from zero
   and the netlists carry no assertions.
