@@ -39,11 +39,16 @@ proc read_constraints {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-proc read_design {database} {
+# The database and the wire layers, without the constraints
+proc read_layout {database} {
   read_db $database
   source $::platform/setRC.tcl
   # The kit gives the top two layers no resistance, which stops power-grid analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
+}
+
+proc read_design {database} {
+  read_layout $database
   read_constraints
 }
