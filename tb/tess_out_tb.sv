@@ -15,7 +15,8 @@ module tess_out_tb;
   localparam int PORT_BATCH_SLOTS = 8;
 
   // The pins may lag either reset by up to 4 cycles after it ends. Both resets pass
-  // through registered trees, so we give the same time on entry.
+  // through registered trees, so we give the same time on entry, except to patch_ready,
+  // which must be low from the cycle after the first edge that samples rst_n low.
   localparam int RESET_SETTLE = 4;
 
   // Acceptance to the first staging write is budgeted at 18 cycles. A factor-1 quad's
@@ -316,6 +317,13 @@ module tess_out_tb;
   int feed_index;
   int feed_end;
   int feed_gap_percent;
+
+  // With offer_through_reset the master keeps its offer through a core reset, and any
+  // handshake is a patch taken. flush_descriptor is offered ahead of the case so that
+  // the first edge of the reset takes it, and it must never leave.
+  bit           offer_through_reset;
+  bit           flush_offer;
+  logic [255:0] flush_descriptor;
 
   int     accepted_since_reset;
   int     culled_since_reset;
@@ -1114,12 +1122,27 @@ module tess_out_tb;
     end else if (patch_ready_low_since < 0) begin
       patch_ready_low_since = cycle;
     end
-    if (!(rst_n && patch_valid && patch_ready === 1'b1)) begin
+    if (!((rst_n || offer_through_reset) && patch_valid && patch_ready === 1'b1)) begin
       return;
     end
+    last_progress_cycle = cycle;
+
+    // taken at the first edge of a core reset, so flushed
+    if (!rst_n && rst_n_before) begin
+      if (!flush_offer) begin
+        fatal("a case patch was offered into the first edge of a core reset");
+      end
+      flush_offer = 1'b0;
+      return;
+    end
+    if (flush_offer) begin
+      error("the patch offered into the first edge of the core reset was taken at a later edge");
+      flush_offer = 1'b0;
+      return;
+    end
+
     patch = feed_index;
     feed_index++;
-    last_progress_cycle = cycle;
     accepted_since_reset++;
     if (descriptor_culled(patch_words[patch])) begin
       culled_since_reset++;
@@ -1139,16 +1162,16 @@ module tess_out_tb;
   // Valid is held until the beat is taken, except when the core reset drops it.
   task automatic drive_patch();
     bit offer;
-    if (!rst_n) begin
+    if (!rst_n && !offer_through_reset) begin
       offer = 1'b0;
     end else if (patch_valid && patch_ready !== 1'b1) begin
       offer = 1'b1;
     end else begin
-      offer = feed_enabled && feed_index < feed_end && roll(0) >= feed_gap_percent;
+      offer = flush_offer || (feed_enabled && feed_index < feed_end && roll(0) >= feed_gap_percent);
     end
     patch_valid <= offer;
     if (offer) begin
-      patch_data <= patch_words[feed_index];
+      patch_data <= flush_offer ? flush_descriptor : patch_words[feed_index];
     end else if (replay_driving) begin
       patch_data <= {replay_words[7], replay_words[6], replay_words[5], replay_words[4], replay_words[3],
                      replay_words[2], replay_words[1], replay_words[0]};
@@ -1160,10 +1183,10 @@ module tess_out_tb;
   // Reset and AXI pin rules
 
   function automatic void watch_resets();
+    if (core_reset_edges >= 1 && patch_ready !== 1'b0) begin
+      error($sformatf("patch_ready is not low in cycle %0d of the core reset", core_reset_edges));
+    end
     if (core_reset_edges >= RESET_SETTLE) begin
-      if (patch_ready !== 1'b0) begin
-        error("patch_ready is not low during the core reset");
-      end
       for (int port = 0; port < PORTS; port++) begin
         if (port_valid[port] !== 1'b0) begin
           error($sformatf("batch%0d_valid is not low during the core reset", port));
@@ -2160,6 +2183,86 @@ module tess_out_tb;
     segment_close("ports");
   endtask
 
+  // The patch master is not in this block's core reset, so it may keep offering through
+  // one. The reset samples low at edges X to X+edges-1 and high again at R. The first
+  // two patches of a case follow, the first offered from edge X+offer_at on and the
+  // second as soon as the first is taken. With flush, a patch offered in the cycle before
+  // X is taken at X and flushed. Each case patch must leave exactly once, and the second
+  // under the next sequence number.
+  task automatic reset_offer_trial(input string name, input int edges, input int offer_at, input bit flush);
+    string what;
+    int offered;
+    longint first_edge;
+    if (offer_at < edges) begin
+      what = $sformatf("%s, %0d-cycle core reset, patch offered from edge X+%0d", name, edges, offer_at);
+    end else if (offer_at == edges) begin
+      what = $sformatf("%s, %0d-cycle core reset, patch offered from the release edge", name, edges);
+    end else begin
+      what = $sformatf("%s, %0d-cycle core reset, patch offered from edge R+%0d", name, edges, offer_at - edges);
+    end
+    if (flush) begin
+      what = {what, ", another taken at X"};
+    end
+
+    segment_begin();
+    segment_load(name);
+    set_batch_size(0);
+
+    // the first two patches only
+    offered = 2;
+    for (int patch = offered; patch < segment_patches; patch++) begin
+      if (!patch_done[patch]) begin
+        patch_done[patch] = 1'b1;
+        patches_unfinished--;
+      end
+    end
+    ready_all(READY_ALWAYS);
+    offer_through_reset = 1'b1;
+    feed_gap_percent = 0;
+    feed_end = offered;
+    if (flush) begin
+      flush_descriptor = ring_quad_descriptor(2, 1'b0, 1'b0);
+      flush_offer = 1'b1;
+    end
+
+    // one edge a step, from X on
+    core_reset_assert();
+    first_edge = cycle;
+    for (int step = 0; step <= edges || step < offer_at; step++) begin
+      if (step == offer_at - 1) begin
+        feed_enabled = 1'b1;
+      end
+      if (step == edges) begin
+        rst_n = 1'b1;
+        reset_released_cycle = cycle;
+      end
+      @(negedge clk);
+    end
+
+    wait_quiet(300, 5000);
+    offer_through_reset = 1'b0;
+    if (flush_offer) begin
+      error($sformatf("%s: the patch offered for edge X was never taken", what));
+      flush_offer = 1'b0;
+    end
+    if (feed_index < feed_end) begin
+      error($sformatf("%s: %0d of %0d patches taken", what, feed_index, feed_end));
+    end
+    for (int patch = 0; patch < feed_index; patch++) begin
+      if (!patch_done[patch]) begin
+        error($sformatf("%s: patch %0d, taken at X+%0d, left %0d of its %0d batches", what, patch,
+                        patch_accept_cycle[patch] - first_edge, patch_observed[patch], patch_batch_count[0][patch]));
+      end
+    end
+
+    // patch_ready rises within RESET_SETTLE cycles of the release
+    if (patch_accept_cycle[0] > reset_released_cycle + RESET_SETTLE + 1) begin
+      error($sformatf("%s: patch 0 taken at X+%0d, R is X+%0d", what, patch_accept_cycle[0] - first_edge, edges));
+    end
+    note($sformatf("%s: patch 0 taken at X+%0d", what, patch_accept_cycle[0] - first_edge));
+    segment_close(what);
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     logic [31:0] count_before;
@@ -2252,6 +2355,15 @@ module tess_out_tb;
     feed_start(20);
     segment_wait_done();
     segment_close("resets_3");
+
+    // a master that keeps offering through short and long core resets
+    reset_offer_trial("resets_3", 1, 1, 1'b0);
+    reset_offer_trial("resets_0", 1, 2, 1'b0);
+    reset_offer_trial("resets_1", 2, 2, 1'b0);
+    reset_offer_trial("resets_2", 1, 1, 1'b1);
+    reset_offer_trial("resets_3", 12, 1, 1'b1);
+    reset_offer_trial("resets_0", 10, 1, 1'b0);
+    reset_offer_trial("resets_1", 16, 2, 1'b0);
   endtask
 
   task automatic run_axi();
@@ -2707,6 +2819,9 @@ module tess_out_tb;
     feed_index = 0;
     feed_end = 0;
     feed_gap_percent = 0;
+    offer_through_reset = 1'b0;
+    flush_offer = 1'b0;
+    flush_descriptor = '0;
     accepted_since_reset = 0;
     culled_since_reset = 0;
     errors_since_reset = 0;
