@@ -265,3 +265,37 @@ the sign-off runs of run 14. The intro's columns apply, with the flow run that c
        routing still read the constraints before any parasitics estimate.
      - closed after routing: flow run 20 made run 19's final database and its final
        report reads +2.61 ps (``runs/flow_run20.rst``); open before routing
+
+Reset findings
+--------------
+
+This case was found in the RTL against the requirement that no port accepts a transfer
+while the logic behind it is in reset. X is the first ``clk`` edge that samples ``rst_n``
+low and R the first that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF-1
+     - ``patch_ready`` was cleared only by the reset tree's output, which reaches the
+       logic two edges after X. After a one-cycle reset, a patch offered from R was taken
+       at R and flushed at X+2, so it never left, ``PATCH_COUNT`` missed it and the next
+       patch was numbered as the first of the run. In a longer reset, a patch offered
+       from X+1 was taken at X+1 or X+2 and flushed.
+     - serious
+     - ``tess_reset_tree`` also gives the reset as the pin and its first register see it
+       (``reset_early``), and ``patch_ready`` is low at every edge from X until the
+       tree's output takes over. A patch taken at X itself is flushed, as the
+       interface specification's Resets table states. The AXI4-Lite port was worked
+       through the same way: its ready registers and the logic behind them are cleared
+       at the same AXI edge, the first after the one that samples ``s_axi_aresetn``
+       low, and its master is held by that same reset, so no transfer is offered there.
+     - bench run ``resets``: ``patch_ready`` low from the cycle after X, and seven
+       trials of a patch master that keeps offering through core resets of 1 to 16
+       cycles; the run fails on the RTL before the fix

@@ -163,10 +163,12 @@ Open:
   The row `drc_window_coverage` in `signoff/pending` says so, and `make drc-full`, the
   same deck over the whole die in tiles, stands in for it.
 
-RTL freeze: the RTL is frozen as of commit 4237b36, its last change, which main took in
-by commit 97a8313. The changes after the earlier freeze (commit 2fde395) each have their
-reason from the `rtl` check's report (`runs/rtl_check.rst`). A later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen as of commit 4237b36, which main took in by commit
+97a8313. The changes after the earlier freeze (commit 2fde395) each have their reason from
+the `rtl` check's report (`runs/rtl_check.rst`). The one change since, commit 3a38dfe,
+closes `patch_ready` from the `rst_n` pin at the first edge of a core reset; its reason is
+the bench's `resets` run, which fails on the RTL before it (finding RF-1 in the design
+review). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Release 1.3
 
@@ -251,10 +253,6 @@ those points.
   16 (global route 48 minutes, detailed route two hours, then about an hour for both
   sign-off runs, the ECO round and the checks) and 2.2 to 2.4 hours on that of runs 17 and
   19, so a change before global route costs half a working day or more.
-- `flow/routed_design.tcl` repeats the three layer lines of `read_design` in
-  `flow/setup.tcl`, so that the change to the routed stages left every other stage's
-  inputs as they were. Both belong in one procedure in `flow/setup.tcl`, which every
-  stage reads, so moving them there costs a build from an empty `build/`.
 - The clash of net and instance names comes from the clock tree stage's leaf balancing,
   and is mended two stages later by renaming the nets (`flow/route_extract.tcl`); it
   belongs where the names arise.
@@ -276,6 +274,10 @@ those points.
   closes at the first edge that samples a core reset rather than two edges later, when the
   reset tree's output reaches the logic behind it. Every other output port is registered
   with no logic in front of it.
+- The comment above `ready_next` in `rtl/tess_slot_ctrl.sv` still calls the
+  `patch_valid` gate the one gate on the pin path, which the `rst_n` path now shares. It
+  was left as it stands because any change to an RTL file restarts the flow from
+  synthesis.
 - RTL assertions in the scan window and dispatch fire when simulation starts from random
   flip-flop values before the reset has reached them. Sign-off simulations start from zero
   and the netlists carry no assertions.
