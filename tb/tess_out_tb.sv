@@ -54,6 +54,15 @@ module tess_out_tb;
   localparam int WINDOW_RELEASE_FIRST = 20;
   localparam int WINDOW_RELEASE_LAST = 52;
 
+  // A short core reset in mid-traffic comes once SHORT_TRAFFIC_PATCHES patches are taken.
+  // The first SHORT_PATCHES patches of SHORT_CASE follow from SHORT_FEED_AT cycles after
+  // its release, once the counters have been read.
+  localparam int SHORT_TRAFFIC_PATCHES = 12;
+  localparam int SHORT_PATCHES = 6;
+  localparam int SHORT_FEED_AT = 120;
+  localparam int SHORT_WAIT_LIMIT = 4000;
+  localparam string SHORT_CASE = "resets_3";
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CAPABILITY = 12'h004;
@@ -346,6 +355,7 @@ module tess_out_tb;
   logic [127:0] port_prev_data [PORTS];
   bit           port_prev_last [PORTS];
   int           port_batches_since_reset [PORTS];
+  int           reset_dropped_beats;
   int           segment_batches_seen;
 
   // PORT_ENABLE as last written, and batches a disabled port still sent
@@ -382,6 +392,7 @@ module tess_out_tb;
 
   int           trace_core_mode;
   bit           trace_core_axi;
+  longint       trace_core_from;
   longint       trace_core_limit;
   int           trace_axi_mode;
   longint       axi_released_cycle;
@@ -409,6 +420,7 @@ module tess_out_tb;
   bit          axi_edge_before;
   int          core_reset_edges;
   int          axi_reset_edges;
+  longint      core_reset_first_edge;
 
   // Reporting
 
@@ -511,6 +523,17 @@ module tess_out_tb;
     built_mode = 1'b0;
     last_progress_cycle = cycle;
   endtask
+
+  // Only the first count patches of the case are fed.
+  function automatic void segment_trim(input int count);
+    for (int patch = count; patch < segment_patches; patch++) begin
+      if (!patch_done[patch]) begin
+        patch_done[patch] = 1'b1;
+        patches_unfinished--;
+      end
+    end
+    feed_end = count;
+  endfunction
 
   task automatic segment_load(input string name);
     string folder;
@@ -1078,20 +1101,28 @@ module tess_out_tb;
     end
   endfunction
 
+  // A core reset shorter than RESET_SETTLE cycles ends before its entry allowance does.
+  // Until that runs out the port may still show the batch that the reset cut, and what
+  // the consumer takes of it is dropped, as during a longer reset.
   function automatic void watch_port(input int port);
     logic valid;
     logic ready;
+    longint since_reset;
     valid = port_valid[port];
     ready = port_ready[port];
-    if (rst_n && rst_n_before && port_prev_valid[port] && !port_prev_ready[port]) begin
+    since_reset = cycle - core_reset_first_edge;
+    if (rst_n && rst_n_before && since_reset > RESET_SETTLE && port_prev_valid[port] && !port_prev_ready[port]) begin
       if (valid !== 1'b1) begin
         error($sformatf("port %0d: valid fell before the beat was taken", port));
       end else if (port_data[port] !== port_prev_data[port] || port_last[port] !== port_prev_last[port]) begin
         error($sformatf("port %0d: beat changed before it was taken", port));
       end
     end
-    if (!rst_n) begin
+    if (!rst_n || since_reset < RESET_SETTLE) begin
       port_in_batch[port] = 1'b0;
+      if (valid === 1'b1 && ready) begin
+        reset_dropped_beats++;
+      end
     end else if (valid === 1'b1 && ready) begin
       take_beat(port, port_data[port], port_last[port]);
     end else if (port_in_batch[port] && ready) begin
@@ -1330,7 +1361,8 @@ module tess_out_tb;
   endfunction
 
   function automatic void trace_watch();
-    if (trace_core_mode != TRACE_OFF && rst_n && cycle - reset_released_cycle < trace_core_limit) begin
+    if (trace_core_mode != TRACE_OFF && rst_n && cycle - reset_released_cycle >= trace_core_from &&
+        cycle - reset_released_cycle < trace_core_limit) begin
       trace_core_step(cycle - reset_released_cycle);
     end
     if (trace_axi_mode != TRACE_OFF && cycle - axi_released_cycle < AXI_TRACE_CYCLES) begin
@@ -1375,6 +1407,9 @@ module tess_out_tb;
     cycle <= cycle + 1;
     if (cycle >= watchdog_cycles) begin
       fatal($sformatf("watchdog: run %s did not end within %0d cycles", test_name, watchdog_cycles));
+    end
+    if (!rst_n && rst_n_before) begin
+      core_reset_first_edge = cycle;
     end
     if (checks_armed) begin
       watch_resets();
@@ -1734,8 +1769,8 @@ module tess_out_tb;
 
   // Resets
 
-  task automatic core_reset_assert();
-    @(negedge clk);
+  // The next edge is the first to sample the reset.
+  function automatic void core_reset_begin();
     rst_n = 1'b0;
     feed_enabled = 1'b0;
     accepted_since_reset = 0;
@@ -1751,6 +1786,11 @@ module tess_out_tb;
         port_disabled_allowance[port] = 0;
       end
     end
+  endfunction
+
+  task automatic core_reset_assert();
+    @(negedge clk);
+    core_reset_begin();
   endtask
 
   // Returns at the falling edge before the AXI edge where the block first sees the reset
@@ -2191,7 +2231,6 @@ module tess_out_tb;
   // under the next sequence number.
   task automatic reset_offer_trial(input string name, input int edges, input int offer_at, input bit flush);
     string what;
-    int offered;
     longint first_edge;
     if (offer_at < edges) begin
       what = $sformatf("%s, %0d-cycle core reset, patch offered from edge X+%0d", name, edges, offer_at);
@@ -2208,18 +2247,10 @@ module tess_out_tb;
     segment_load(name);
     set_batch_size(0);
 
-    // the first two patches only
-    offered = 2;
-    for (int patch = offered; patch < segment_patches; patch++) begin
-      if (!patch_done[patch]) begin
-        patch_done[patch] = 1'b1;
-        patches_unfinished--;
-      end
-    end
+    segment_trim(2);
     ready_all(READY_ALWAYS);
     offer_through_reset = 1'b1;
     feed_gap_percent = 0;
-    feed_end = offered;
     if (flush) begin
       flush_descriptor = ring_quad_descriptor(2, 1'b0, 1'b0);
       flush_offer = 1'b1;
@@ -2261,6 +2292,173 @@ module tess_out_tb;
     end
     note($sformatf("%s: patch 0 taken at X+%0d", what, patch_accept_cycle[0] - first_edge));
     segment_close(what);
+  endtask
+
+  // A core reset of a few cycles in mid-traffic. The reset samples low at edges X to
+  // X+edges-1 and high again at R, an AXI edge, where a counter read launches. At X port
+  // 2 is stalled with a beat shown, port 0 or 1 is too far from the end of its batch to
+  // finish it within RESET_SETTLE, and port 3, always ready, would take its last beat at
+  // X+last_at. SHORT_CASE follows with gaps and ready from the replay sequence, so the
+  // pins must repeat those after the reference reset. A reset shorter than RESET_SETTLE
+  // may show the cut batches until X+RESET_SETTLE, so the comparison starts there.
+  task automatic short_reset_trial(input string traffic, input int edges, input int last_at, input bit record);
+    string what;
+    longint start;
+    bit cut;
+    int dropped;
+    int ticket;
+    logic [31:0] value;
+
+    what = $sformatf("%0d-cycle core reset in mid-traffic, a last beat at X+%0d", edges, last_at);
+    set_port_enable(4'hF);
+    segment_begin();
+    segment_load(traffic);
+    set_batch_size(0);
+    ready_mode[0] = READY_RANDOM;
+    ready_percent[0] = 90;
+    ready_mode[1] = READY_RANDOM;
+    ready_percent[1] = 60;
+    ready_mode[2] = READY_LOW;
+    ready_mode[3] = READY_ALWAYS;
+    feed_start(10);
+
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > SHORT_WAIT_LIMIT) begin
+        fatal($sformatf("%s: the traffic never reached the state to cut", what));
+      end
+      cut = 1'b0;
+      for (int port = 0; port < 2; port++) begin
+        cut |= port_in_batch[port] && port_beats_expected[port] - port_beat_total[port] > RESET_SETTLE;
+      end
+    end while (feed_index < SHORT_TRAFFIC_PATCHES || !cut || port_valid[2] !== 1'b1 || !port_in_batch[3] ||
+               port_beats_expected[3] - port_beat_total[3] != last_at + 1 || axi_aclken != (edges % 2 == 0));
+
+    core_reset_begin();
+    replay_driving = 1'b1;
+    dropped = reset_dropped_beats;
+    repeat (edges) @(negedge clk);
+    rst_n = 1'b1;
+    reset_released_cycle = cycle;
+    ticket = axi_post_read(REG_PATCH_COUNT, 0, 0);
+
+    // fresh case, batch size kept
+    segment_begin();
+    segment_load(SHORT_CASE);
+    if (store_size[0] != 32) begin
+      fatal($sformatf("%s must use batch size 32, which the trial leaves", SHORT_CASE));
+    end
+    segment_trim(SHORT_PATCHES);
+    size_write_store[0] = 0;
+    size_write_done[0] = 0;
+    size_write_count = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      ready_mode[port] = READY_RANDOM;
+      ready_percent[port] = 95 - 15 * port;
+    end
+    trace_core_axi = 1'b0;
+    if (record) begin
+      trace_core_mode = TRACE_RECORD;
+      trace_core_from = 0;
+      trace_core_limit = TRACE_CYCLES;
+    end else begin
+      trace_core_mode = TRACE_COMPARE;
+      trace_core_from = edges < RESET_SETTLE ? RESET_SETTLE - edges : 0;
+    end
+
+    // counters from R
+    wait_core_offset(RESET_SETTLE + 1);
+    if (patch_ready !== 1'b1) begin
+      error($sformatf("%s: patch_ready is low %0d cycles after the reset ended", what, RESET_SETTLE));
+    end
+    axi_wait_read(ticket, value);
+    if (value !== 32'd0) begin
+      error($sformatf("%s: PATCH_COUNT read from the first cycle after the reset gives %0d", what, value));
+    end
+    check_counters(what);
+    if (cycle - reset_released_cycle >= SHORT_FEED_AT) begin
+      fatal($sformatf("%s: the counter reads ran past the start of the traffic", what));
+    end
+
+    wait_core_offset(SHORT_FEED_AT);
+    feed_gap_percent = 25;
+    feed_enabled = 1'b1;
+    segment_wait_done();
+    segment_close(what);
+    if (record) begin
+      if (cycle - reset_released_cycle > TRACE_CYCLES) begin
+        fatal($sformatf("%s: the reference outlasts its trace", what));
+      end
+      trace_core_limit = cycle - reset_released_cycle;
+    end else begin
+      wait_core_offset(trace_core_limit);
+    end
+    trace_core_mode = TRACE_OFF;
+    replay_driving = 1'b0;
+    note($sformatf("%s: %0d beats taken in the reset dropped", what, reset_dropped_beats - dropped));
+  endtask
+
+  // A one-cycle core reset whose first edge X comes lead cycles after an AXI edge A, at
+  // which a counter read and a configuration write launch. The read is accepted at A+2,
+  // its data taken at A+4 and held for ready until A+8. The write's address is accepted
+  // at A+2, its data at A+6, and it takes effect at A+8. With the core idle the counter
+  // is known. From a reset after A+4 the read gives that count, and from an earlier one
+  // either that or zero. The AXI port is not in the core reset, so the write lands and
+  // both configuration registers keep their values.
+  task automatic reset_axi_trial(input int lead);
+    string what;
+    int which;
+    int response;
+    int ticket;
+    longint launch;
+    logic [11:0] address;
+    logic [11:0] other_address;
+    logic [31:0] written;
+    logic [31:0] count;
+    logic [31:0] other;
+    logic [31:0] value;
+
+    what = $sformatf("one-cycle core reset %0d cycles into an AXI access", lead);
+    which = lead % 7;
+    count = 32'(bench_count(which));
+    if (lead % 2 == 0) begin
+      address = REG_PORT_ENABLE;
+      other_address = REG_BATCH_SIZE;
+      written = 32'(lead + 3);
+    end else begin
+      address = REG_BATCH_SIZE;
+      other_address = REG_PORT_ENABLE;
+      written = 32'(8 + 3 * lead);
+    end
+    axi_read(other_address, other);
+
+    wait_axi_edge_next();
+    launch = cycle;
+    ticket = axi_post_read(counter_address(which), 0, 3);
+    axi_post_address(address, 0);
+    axi_post_data(written, 4'hF, 2);
+    response = axi_post_response(1);
+    while (cycle < launch + lead) begin
+      @(negedge clk);
+    end
+    core_reset_begin();
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_released_cycle = cycle;
+
+    axi_wait_read(ticket, value);
+    if (value !== count && (lead > 4 || value !== 32'd0)) begin
+      error($sformatf("%s: counter 0x%03h reads %0d, the count before the reset was %0d", what,
+                      counter_address(which), value, count));
+    end
+    axi_wait_responses(response);
+    if (address == REG_PORT_ENABLE) begin
+      note_port_enable(written[3:0]);
+    end
+    check_counters(what);
+    axi_expect(address, written, {what, ", register written"});
+    axi_expect(other_address, other, {what, ", register kept"});
   endtask
 
   task automatic run_resets();
@@ -2364,6 +2562,21 @@ module tess_out_tb;
     reset_offer_trial("resets_3", 12, 1, 1'b1);
     reset_offer_trial("resets_0", 10, 1, 1'b0);
     reset_offer_trial("resets_1", 16, 2, 1'b0);
+
+    // Core resets of one to three cycles in mid-traffic against a reference of twelve,
+    // and one-cycle resets across an AXI access
+    short_reset_trial("resets_0", 12, 2, 1'b1);
+    reset_axi_trial(5);
+    reset_axi_trial(0);
+    short_reset_trial("resets_1", 1, 2, 1'b0);
+    reset_axi_trial(6);
+    reset_axi_trial(1);
+    short_reset_trial("resets_2", 2, 3, 1'b0);
+    reset_axi_trial(7);
+    reset_axi_trial(2);
+    short_reset_trial("culled", 3, 1, 1'b0);
+    reset_axi_trial(3);
+    reset_axi_trial(4);
   endtask
 
   task automatic run_axi();
@@ -2840,6 +3053,8 @@ module tess_out_tb;
     patches_unfinished = 0;
     core_reset_edges = 0;
     axi_reset_edges = 0;
+    core_reset_first_edge = -(64'sd1 <<< 40);
+    reset_dropped_beats = 0;
     axi_aw_count = 0;
     axi_w_count = 0;
     axi_b_count = 0;
@@ -2872,6 +3087,7 @@ module tess_out_tb;
     replay_driving = 1'b0;
     trace_core_mode = TRACE_OFF;
     trace_core_axi = 1'b0;
+    trace_core_from = 0;
     trace_core_limit = TRACE_CYCLES;
     trace_axi_mode = TRACE_OFF;
     axi_released_cycle = -(64'sd1 <<< 40);
