@@ -75,7 +75,9 @@ Closed:
   finding names the run that covers it
 - the Python reference model, its own checks and the cases it writes
 - the RTL of every unit at three lanes, frozen as of commit 4237b36 (below)
-- the self-checking testbench: 12 runs, all passing on the RTL and on both netlists;
+- the self-checking testbench: 12 runs, all passing on the RTL and on both netlists, with
+  core resets of 1 to 16 cycles in mid-traffic and a patch master that keeps offering
+  through them;
   coverage 99.9% of lines and 99.8% of branches; mutants 27 of 30 and 18 of 20 in
   control logic
 - constraints of both modes and the flow from synthesis to GDS, with one detailed route:
@@ -278,6 +280,18 @@ those points.
   `patch_valid` gate the one gate on the pin path, which the `rst_n` path now shares. It
   was left as it stands because any change to an RTL file restarts the flow from
   synthesis.
+- The interface specification gives no rule for `batchN_valid` during a core reset
+  shorter than 4 cycles, nor how a consumer tells the cut batch's last beats from a new
+  batch. The bench drops beats taken from X, the first edge that samples `rst_n` low, to
+  X+3, and compares the pins after one-, two- and three-cycle resets with a twelve-cycle
+  reset's from X+4 on. The RTL repeats the reference only from there (a one-cycle reset
+  differs at R and R+1), so the specification's sentence that the outputs after a reset
+  are those after the first, cycle for cycle, holds for short resets from X+4. A counter
+  read whose data is taken within X to X+4 may give the old count or 0, which the
+  specification does not settle.
+- Each short mid-traffic reset in the bench is aimed at one point (a batch's last beat at
+  the internal reset edge). Other narrow windows on that edge, such as a packer grant or
+  a staging read, are not aimed at.
 - RTL assertions in the scan window and dispatch fire when simulation starts from random
   flip-flop values before the reset has reached them. Sign-off simulations start from zero
   and the netlists carry no assertions.
