@@ -153,7 +153,7 @@ Second review
 Layout findings
 ---------------
 
-These cases were found on the routed databases of flow runs 10, 11, 13 and 19 and in
+These cases were found on the routed databases of flow runs 10, 11, 13, 19 and 21 and in
 the sign-off runs of run 14. The intro's columns apply, with the flow run that covers each.
 
 .. list-table::
@@ -199,13 +199,16 @@ the sign-off runs of run 14. The intro's columns apply, with the flow run that c
        ``SI`` paths take about 6,750 of the 9,700 hold buffers. Run 18's own spread has
        a worst loss of 10.95 ps, inside the margin; run 19's reaches 13.20 ps on two
        endpoints, and only the repair stage's clock-slew swaps kept routed hold above
-       its floor there.
+       its floor there. In run 21 the stage's hold repair stopped short of the margin on
+       the same registers (``write_factor[17]`` at +0.48 ps, with 92.6 ps of setup), and
+       the repair stage placed three hold buffers and routed every signal net again.
      - open: the margin did not cover run 19's spread, and the estimate is the kit's
        (``runs/hold_correlation_run13.rst``, ``runs/hold_correlation_run18.rst``,
        ``runs/hold_correlation_run19.rst``, ``runs/clock_estimate_probe.rst``,
        ``runs/hold_margin_probe.rst``, ``runs/flow_run18.rst``, ``runs/flow_run19.rst``);
        the repair stage of flow runs 14 to 19 needed no hold buffer, and run 19 from an
-       empty build placed 9,733 hold cells at global route
+       empty build placed 9,733 hold cells at global route; run 21 needed three after
+       routing (``runs/flow_run21.rst``)
    * - LF-4
      - The scan enable was a chain of 25 buffers.
      - minor
@@ -233,11 +236,11 @@ the sign-off runs of run 14. The intro's columns apply, with the flow run that c
    * - LF-7
      - Sign-off's ``electrical`` check does not apply the constraints' clock transition
        limit: with ``set_max_transition -clock_path`` lowered to 20 ps it still passed
-       run 14's base at every corner, and runs 15's, 16's, 17's and 19's.
+       run 14's base at every corner, and runs 15's, 16's, 17's, 19's and 21's.
      - moderate
      - ``make macro-clocks`` holds every clock net to the 100 ps limit and fails above
        it (seen to fail at 20 ps); the case stands in ``signoff/pending``.
-     - open; flow runs 14 to 17 and 19
+     - open; flow runs 14 to 17, 19 and 21
    * - LF-8
      - The detailed router placed a V1 cut on the ``CLK`` pin of two ``ICGx8DC`` clock
        gates 18.4 nm corner to corner from the cell's own V1 cut under its M2 pin strap.
@@ -265,6 +268,15 @@ the sign-off runs of run 14. The intro's columns apply, with the flow run that c
        routing still read the constraints before any parasitics estimate.
      - closed after routing: flow run 20 made run 19's final database and its final
        report reads +2.61 ps (``runs/flow_run20.rst``); open before routing
+   * - LF-10
+     - The whole-die DRC of both revisions of flow run 21 found one marker in ``M1.S.4-5`` (31 nm
+       between M1 edges of 24 nm or less) at (88.19, 88.42) um: a ``VIA12`` landing pad
+       of the detailed router in the notch of an M1 pin shape of the ``AO31x2`` cell
+       ``_85815_``. Sign-off's draw of 65 windows did not cover it.
+     - serious
+     - None yet. A mend would move the via along its track, as the via-mend stage does
+       for V1, or keep the router off that access point.
+     - open; flow run 21 (``runs/drc_full_run21.txt``)
 
 Reset findings
 --------------

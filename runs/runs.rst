@@ -75,6 +75,12 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 20   3      55,205  11,851  detailed   -17.6     --        -0.2       0         0      --          Extraction before constraints (flow_run20.rst)
 20   3      55,205  11,851  repair     +10.6     0         +2.6       --        0      --          Extraction before constraints (flow_run20.rst)
 20   3      55,205  11,851  sign-off   +10.6     0         +2.4       --        0      16,773      Extraction before constraints (flow_run20.rst)
+21   3      55,214  11,851  placement  -21.1     -216.0    -14.3      --        --     14,850      Core reset change from an empty build (flow_run21.rst)
+21   3      55,214  11,851  clock      +4.7      0         +0.6       --        --     16,320      Core reset change from an empty build (flow_run21.rst)
+21   3      55,214  11,851  global     -10.8     -64.8     +0.5       0         --     --          Core reset change from an empty build (flow_run21.rst)
+21   3      55,214  11,851  detailed   +1.9      --        -5.7       0         0      --          Core reset change from an empty build (flow_run21.rst)
+21   3      55,214  11,851  repair     +15.7     0         +2.7       --        0      --          Core reset change from an empty build (flow_run21.rst)
+21   3      55,214  11,851  sign-off   +15.7     0         +2.7       --        0      16,819      Core reset change from an empty build (flow_run21.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
 Run 16 is one ``make signoff RECORD=1`` from an empty build of a commit whose stages'
@@ -124,6 +130,9 @@ slew and ``rtl``); round 1 over run 11 (75 threshold swaps, signed off at 0.962 
 Hold before the clock tree is no figure of merit. Sign-off rows give setup at SS and the
 worst hold at any corner, from sign-off's own extraction; their DRC column is sign-off's
 count of violations outside the 18 rules that stock blocks break too.
+
+Run 21's repair row follows the repair stage's three hold buffers and its second detailed
+route of every signal net, and its sign-off area is the flow's final report's.
 
 The global-route estimate is compared with the routed extraction, endpoint by endpoint, in
 ``hold_correlation_run13.rst`` and ``hold_correlation_run18.rst``; ``hold_margin_probe.rst``

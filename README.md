@@ -7,50 +7,51 @@ lanes, and cuts them into batches of up to 32 vertices that leave on four 128-bi
 streams, one per shader array. It is one flat block in ASAP7 with 18 SRAM macros, built
 for 1.00 GHz (launch part) and closed at 1.04 GHz by timing ECO (refresh part).
 
-![routed layout, filler cells left out](runs/final_run19.png)
+![routed layout, filler cells left out](runs/final_run21.png)
 
-The picture is the final base database of flow run 19 (filler cells left out, macros in
-tan, scan and signal pins in red). Earlier runs' pictures are `runs/final_run18.png`,
+The picture is the final base database of flow run 21 (filler cells left out, macros in
+tan, scan and signal pins in red). Earlier runs' pictures are `runs/final_run19.png`, `runs/final_run18.png`,
 `runs/final_run16.png`, `runs/final_run14.png` (runs 14 and 15), `runs/final_run11.png`,
 `runs/final.png` (run 7) and `runs/final_run10_diag.png`.
 
 ## Targets and results
 
-Figures come from flow run 19 and its two sign-off runs, release 1.3's own. Run 19 is one
-`make signoff RECORD=1` from an empty `build/` in a clean checkout of commit 973d27f, which
-went through every stage to GDS, both sign-off runs, ECO round 1, the project's own checks
-and the views of both revisions. The record is [runs/flow_run19.rst](runs/flow_run19.rst),
-the sign-off excerpts are `runs/signoff_run19.txt` and `runs/signoff_eco_run19.txt`, the
-ECO round's timing summary is `runs/eco_round1_summary_run19.txt`, the project's clock and
-scan enable checks are `runs/clocks_run19.txt`, the whole-die DRC is
-`runs/drc_full_run19.txt`, and the figures are in `runs/signoff.csv`. Main's flow after
-release 1.3 (commit d2fd189) made the same final database and the same sign-off figures
-in flow run 20 (`runs/flow_run20.rst`). All flow runs are listed in
+Figures come from flow run 21 and its sign-off runs. Run 21 is one `make signoff
+RECORD=1` from an empty `build/` in a clean checkout of commit 69d94df (the core reset
+change and the flow of release 1.3 with commit d2fd189), which went through every stage to
+GDS, both sign-off runs, ECO round 1, the project's own checks and the views of both
+revisions. The record is [runs/flow_run21.rst](runs/flow_run21.rst), the sign-off
+excerpts are `runs/signoff_run21.txt` and `runs/signoff_eco_run21.txt`, the ECO round's
+timing summary is `runs/eco_round1_summary_run21.txt`, the project's clock and scan enable
+checks are `runs/clocks_run21.txt`, the whole-die DRC is `runs/drc_full_run21.txt`, the
+release runs are in `runs/signoff_release_run21.txt`, and the figures are in
+`runs/signoff.csv`. Release 1.3's figures, from flow run 19, are in
+[runs/flow_run19.rst](runs/flow_run19.rst). All flow runs are listed in
 [runs/runs.rst](runs/runs.rst).
 
-| target | specification | base, 1.00 GHz (flow run 19, commit 973d27f) | refresh, 1.04 GHz, 0.962 ns (flow run 19, ECO round 1) |
+| target | specification | base, 1.00 GHz (flow run 21, commit 69d94df) | refresh, 1.04 GHz, 0.962 ns (flow run 21, ECO round 1) |
 | --- | --- | --- | --- |
 | factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 (bench `workload`, sign-off goal) | same RTL and netlist logic |
 | latency, acceptance to first staging write | at most 18 cycles | 15 cycles to the first staging-macro write enable on the RTL (`make staging-latency`); first output beat 21 cycles after acceptance, against a derived 24 (bench `workload`) | same |
-| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,205 by the synthesis log, 11,851 flip-flops; 70,547 placed in the final database | same, 89 of them swapped to SLVT |
-| starting utilization, outline | 52%, 2:1, long edge south; die at most 29,300 um2 | 52.0%, die 241.92 x 120.96 um = 29,263 um2; 59.4% at the end | same outline (`frozen`) |
+| cells (synthesis) | planned 48,000, ceiling 96,000 | 55,214 by sign-off's count, 11,851 flip-flops; 71,114 placed in the final database | same, 50 of them swapped to SLVT |
+| starting utilization, outline | 52%, 2:1, long edge south; die at most 29,300 um2 | 52.0%, die 241.92 x 120.96 um = 29,263 um2; 59.6% at the end | same outline (`frozen`) |
 | scan chains | 16, full scan | 16 of 740 or 741 flip-flops, all shift (`make scan-sim` on the final netlist) | same chains |
-| SLVT share of cells | at most 28% | 3.5% (2,474 of 70,547) | 3.6% (the 89 swaps are to SLVT: 2,563 of 70,547) |
-| setup at SS with OCV | no negative slack | +10.6 ps (TT +141.9, FF +199.7); shift +5.24 ns | +10.0 ps (TT +128.4, FF +183.8); shift +5.26 ns |
-| hold at SS, TT and FF | no negative slack | +3.7, +6.2 and +2.4 ps | +3.7, +6.2 and +2.4 ps |
-| port registers against the mean clock arrival | within 5% of the period | 31.7 ps at SS (limit 50), 21.6 at TT, 16.2 at FF | 31.7 ps at SS (limit 48.1) |
-| clock slew at register pins, TT | at most 60 ps | 39.8 ps (run 11: 52.6) | 39.8 ps |
-| clock nets, every corner | at most 100 ps (constraints, derived in the specification) | 71.6 ps at worst at SS; SRAM clock pins 32.9 to 37.5 ps, the worst `u_port2.u_index_ram.u_macro/wclk` (run 11: five at 233 to 235) (`make macro-clocks`) | clock tree frozen |
-| signal slew, capacitance | kit limits | worst slew 286.9 ps at SS (limit 320), no pin over | same |
-| global-route overflow, router markers | none | 0; 0 markers after the one detailed route; two V1 cuts then moved by the via mend | no net routed again; the mend moved no cut |
-| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,701 markers in 17 stock rules, on 65 of 325 windows. Whole die (`make drc-full`, 91 tiles): 0 markers in judged rules, 122,036 in the 17 rules sign-off does not judge (`runs/drc_full_run19.txt`). LVS clean | sign-off's draw passes; whole die: 0 markers in judged rules, 122,036 in the stock rules (`runs/drc_full_run19.txt`) |
+| SLVT share of cells | at most 28% | 3.6% (2,572 of 71,114) | 3.7% (the 50 swaps are to SLVT: 2,622 of 71,114) |
+| setup at SS with OCV | no negative slack | +15.7 ps (TT +131.7, FF +188.3); shift +5.25 ns | +9.1 ps (TT +118.8, FF +172.6); shift +5.26 ns |
+| hold at SS, TT and FF | no negative slack | +19.7, +13.7 and +2.7 ps | +19.7, +13.7 and +2.7 ps |
+| port registers against the mean clock arrival | within 5% of the period | 29.8 ps at SS (limit 50), 20.7 at TT, 19.1 at FF | 29.8 ps at SS (limit 48.1) |
+| clock slew at register pins, TT | at most 60 ps | 47.6 ps (run 19: 39.8) | 47.6 ps |
+| clock nets, every corner | at most 100 ps (constraints, derived in the specification) | 76.8 ps at worst at SS; SRAM clock pins up to 37.1 ps, the worst `u_port3.u_vertex_ram_hi.u_macro/wclk` (run 11: five at 233 to 235) (`make macro-clocks`) | clock tree frozen |
+| signal slew, capacitance | kit limits | worst slew 297.8 ps at SS (limit 320), no pin over | same |
+| global-route overflow, router markers | none | 0; 0 markers after each of the two detailed routes (three hold buffers after the first); the via mend moved no cut | no net routed again; the mend moved no cut |
+| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,786 markers in 17 stock rules, on 65 of 325 windows. Whole die (`make drc-full`, 91 tiles): 1 marker in a judged rule (`M1.S.4-5` at (88.19, 88.42) um, open), 121,920 in the 17 rules sign-off does not judge (`runs/drc_full_run21.txt`). LVS clean | sign-off's draw passes; whole die: the same marker, no wire changed (`runs/drc_full_run21.txt`) |
 | static IR drop per rail | at most 3% | 1.82% (VDD), 1.93% (VSS, 13.5 mV) | 1.86% and 1.97% |
-| power at the workload, TT | | 65.9 mW | 67.4 mW |
-| ECO changes per round | 3% added or resized, 5% moved | | 89 threshold swaps (0.13% of 70,565), none added, none moved; `frozen` finds no change of ports, logic, clock tree, pins or outline |
+| power at the workload, TT | | 65.6 mW | 67.0 mW |
+| ECO changes per round | 3% added or resized, 5% moved | | 50 threshold swaps (0.07% of 71,132), none added, none moved; `frozen` finds no change of ports, logic, clock tree, pins or outline |
 
 ## Status
 
-Both revisions are signed off by flow run 19: `SIGNOFF PASS tess_out: 28 passed` and
+Both revisions of flow run 21 are signed off: `SIGNOFF PASS tess_out: 28 passed` and
 `SIGNOFF PASS tess_out-eco: 29 passed`. The checks that did not apply were `frozen` (base
 only), `antenna` (no antenna rules in the kit), `rebuilt` and `levels` (no hardened
 sub-block), `faults` (none listed) and `record` (figures written, not compared). The
@@ -58,14 +59,12 @@ project's own checks on the final netlist passed in the same run: the scan shift
 all 16 chains, the four-state reset check, the SLVT share, the floorplan targets, clock
 arrivals over all registers, the clock transition on every clock net and the scan enable
 tree. `make check-views` read every view of both revisions back against its database.
-`signoff run --release` on both databases, in the same checkout of commit 973d27f,
-compared every figure with `runs/signoff.csv` and ended `SIGNOFF PASS tess_out: 29
-passed` and `SIGNOFF PASS tess_out-eco: 30 passed` (`runs/signoff_release_run19.txt`).
-Flow run 18, the same flow begun at global route on run 17's databases, had signed off
-both revisions with figures within 1.3 ps of setup and 0.1 ps of hold of run 19's
-(`runs/flow_run18.rst`), and release 1.2's commit was built once more from an empty
-`build/` on another machine (flow run 17, `runs/flow_run17.rst`) and passed with its
-figures compared with release 1.2's record.
+`signoff run --release` on both databases, in a checkout of commit a3ab8aa (the bench with
+the reset trials, and the figures that run 21 wrote), compared every figure with
+`runs/signoff.csv` and ended `SIGNOFF PASS tess_out: 29 passed` and `SIGNOFF PASS tess_out-eco: 30 passed`
+(`runs/signoff_release_run21.txt`). The whole-die DRC of the same databases found one
+marker in a judged rule (Open, below), so main is not a release; release 1.3 (flow run
+19) stays the last one.
 `signoff/pending` holds three rows of the project's own, under which sign-off's default
 run fails nothing: two tool rows (the clock transition limit and the DRC window
 coverage) and the staging-write latency (all below).
@@ -108,9 +107,10 @@ Closed:
   corner to corner from a clock gate's own V1 cut, at two places): the via-mend stage
   (`flow/via_mend.py`) holds every routed VIA12 to every V1 cut around it and moved those
   two cuts, by +20 and -22 nm; the draws that had failed (seeds 4, 7 and 8) pass on run
-  15's base. In run 16 it moved one cut, the second of those, and in runs 17 to 19 both
-  again. `make via-mend-bad` shows the stage failing where it may not move a cut.
+  15's base. In run 16 it moved one cut, the second of those, in runs 17 to 19 both
+  again, and in run 21 none. `make via-mend-bad` shows the stage failing where it may not move a cut.
 - one `make signoff RECORD=1` from an empty `build/` made both signed-off revisions of
+  main's commit 69d94df (flow run 21, 4.0 hours with the second detailed route) and of
   release 1.3 (flow run 19, 2.4 hours), with one detailed route and no cell added after
   it, as it had for release 1.2 (flow run 16, 4.4 hours on a slower machine); release
   1.2's commit from an empty `build/` on another machine (flow run 17, 2.2 hours) passed
@@ -123,6 +123,12 @@ Closed:
   (`runs/drc_full_run18.txt`, `runs/drc_full_run19.txt`); run 16's base passed too, and
   its refresh revision's tiles were stopped before they finished. On a clip of run 14's layout the same judge finds the
   `V1.S.2` marker. `drc-full-bad` must reject bad reports.
+- the core reset's patch input: `patch_ready` is low from the cycle after the first edge
+  that samples `rst_n` low (commit 3a38dfe, finding RF-1 in the design review), and the
+  bench's `resets` run holds it to that and plays patch masters that keep offering through
+  core resets of 1 to 16 cycles; it fails on the RTL before the change. `read_layout` now
+  stands once, in `flow/setup.tcl` (commit 69d94df), and run 21 built that flow from an
+  empty `build/`
 - the flow's hold on port paths against sign-off's: run 19's finish stage read -7.40 ps on
   `batch0_ready` to `u_port0.u_skid.entry2[128]_reg/D`, which sign-off read at +2.37 ps,
   because the stages after routing read the constraints, and with them the register that
@@ -132,10 +138,16 @@ Closed:
 - the block is one flat level, so no flat-timing script across a hierarchy is needed
 
 Open:
+- one marker in a judged DRC rule on both revisions of run 21: the whole-die run of the flow's
+  deck found `M1.S.4-5` (31 nm between M1 edges of 24 nm or less) at (88.19, 88.42) um,
+  where the detailed router's `VIA12` landing pad sits in the notch of an M1 pin shape of
+  the `AO31x2` cell `_85815_` (`runs/drc_full_run21.txt`). Sign-off's draw of 65 windows
+  did not cover it and passed. No earlier run had a marker in this rule, and no mend
+  (such as the via-mend stage's for V1) exists for it yet, so main is not a release.
 - sign-off's `electrical` check does not apply the constraints' clock transition limit
   (`set_max_transition -clock_path`): with that limit lowered to 20 ps in a scratch copy
-  of both SDCs it still passed run 14's base at every corner, and runs 15's, 16's, 17's
-  and 19's when tried again. The row `clock_path_limit` in `signoff/pending` says so, and
+  of both SDCs it still passed run 14's base at every corner, and runs 15's, 16's, 17's,
+  19's and 21's when tried again. The row `clock_path_limit` in `signoff/pending` says so, and
   `make macro-clocks`, which fails above the limit (seen to fail at 20 ps), stands in for
   it.
 - the global-route hold margin does not cover every run's spread, and its estimate is
@@ -147,7 +159,11 @@ Open:
   to +2.89 ps, so the block kept one detailed route without the margin covering the loss
   (`runs/hold_correlation_run19.rst`). A probe of the stage at 14 ps placed 662 more hold
   cells but left one endpoint at +1.96 ps on the estimate, so a larger margin alone does
-  not settle it. The cause of the spread is known: near the margin two thirds of the loss
+  not settle it. In run 21 the stage's hold repair stopped short of the margin
+  (RSZ-0064) with `write_factor[17]` at +0.48 ps on the estimate, though setup there had
+  92.6 ps; routed, it read -5.72 ps, and after six leaf drivers went to SLVT the repair
+  stage still placed three hold buffers, which cost a second detailed route of every
+  signal net (81 minutes, `runs/flow_run21.rst`). The cause of the spread is known: near the margin two thirds of the loss
   is clock skew, because the kit's estimate gives M2 55% more resistance than extraction
   and the tree's trunk nets 31% more capacitance. Layer figures at the extraction's
   values narrow the hold spread but widen the setup spread
@@ -186,17 +202,18 @@ those of release 1.2. [CHANGES.rst](CHANGES.rst) names the commit of its figures
 closed and open is listed above, and the known weaknesses below. Release 1.3 is tagged
 `v1.3`, and release 1.2 stays tagged `v1.2`, with its figures in `runs/flow_run16.rst`.
 
-Since release 1.3, main's flow differs in how the stages after routing read a database:
-the extraction comes before the constraints (commit d2fd189). Flow run 20 ran that flow
-from run 19's detailed route and made the same final database (DEF and netlist byte for
-byte, the SPEF but for its date), with sign-off's figures equal to run 19's (`SIGNOFF
-PASS` 28 and 29, and `--release` PASS 29 and 30 in `runs/signoff_release_run20.txt`). No
-build of main from an empty `build/` has been made, so main is not a release.
+Since release 1.3, main has changed the RTL once: the core reset closes `patch_ready`
+from the pin (commit 3a38dfe). Its flow reads the extraction before the constraints in
+the stages after routing (commit d2fd189, tried in flow run 20 on run 19's detailed
+route), and `read_layout` stands once, in `flow/setup.tcl` (commit 69d94df). Flow run 21
+built commit 69d94df from an empty `build/`, and both revisions ended `SIGNOFF PASS`. Main
+is still not a release, because the whole-die DRC of run 21's base found one marker in a
+judged rule (Open, above).
 
 Equivalence is proved in two steps. Sign-off's `equiv` proves each revision's netlist
-equal to the synthesised netlist of the frozen RTL (with `scan_en` at 0). Its `rtl` check
-compares each netlist with the RTL itself by proof, except 47 of 38,648 compare points in
-run 19 (46 in runs 16 to 18), all of them lane multiplier products `s2_product`, which
+equal to the synthesised netlist of the RTL (with `scan_en` at 0). Its `rtl` check
+compares each netlist with the RTL itself by proof, except 46 of 38,648 compare points in
+run 21 (47 in run 19, 46 in runs 16 to 18), all of them lane multiplier products `s2_product`, which
 rest on 64 random runs of 20,000 cycles. Neither revision is proved equal to the RTL at
 those points.
 
@@ -205,7 +222,7 @@ those points.
 - The detailed router keeps V1 to the technology LEF's single spacing of 18 nm, not to
   the deck's 23 nm at the corners, so every route relies on the via-mend stage, which
   moves a cut only along its M2 track and within 60 nm, and fails the flow where it
-  cannot. Runs 15, 17, 18 and 19 needed two moves, run 16 one.
+  cannot. Runs 15, 17, 18 and 19 needed two moves, run 16 one, run 21 none.
 - The whole-die DRC is the project's own run of the flow's deck, in 91 flattened tiles
   with a 1 um halo; a marker counts in the tile whose core holds its centre. Sign-off's
   own DRC still checks 65 windows a draw.
@@ -215,16 +232,16 @@ those points.
   12 ps margin; run 19's worst loss was 13.20 ps, over the margin. A
   correction of the clock nets' estimate removes the clock error's mean, not its spread
   from sink to sink, which is what sizes the margin.
-- The 47 multiplier compare points above rest on random simulation, not on proof.
+- The 46 multiplier compare points above rest on random simulation, not on proof.
 - The staging-write latency (15 cycles against 18) is measured by a probe bound into the
   bench on the RTL (`make staging-latency`), not as a figure of sign-off's bench: that
   bench may not reach inside the design, so it measures acceptance to the first output
   beat (21 cycles against a derived 24). The row `staging_write_latency` in
   `signoff/pending` says so.
-- Margins at sign-off are small: hold +2.4 ps at FF (`batch0_ready` to
-  `u_port0.u_skid.entry2[128]_reg/D`; the repair stage's floor is 2 ps), setup +10.6 ps
-  at SS and +10.0 ps at 0.962 ns, and the worst signal slew 286.9 ps at SS against 320 ps
-  (run 19).
+- Margins at sign-off are small: hold +2.7 ps at FF (`u_front.u_scan` to
+  `u_front.u_dispatch.write_factor[40]_reg/D`; the repair stage's floor is 2 ps), setup
+  +15.7 ps at SS and +9.1 ps at 0.962 ns, and the worst signal slew 297.8 ps at SS against
+  320 ps (run 21).
 - The port budgets are set against the register nearest the mean clock arrival, chosen
   when the constraints are read. The stages after routing now read their extraction
   first (commit d2fd189), but the placement, clock-tree and global-route stages still
@@ -236,9 +253,9 @@ those points.
 - Routing only the nets that a change touches has not worked on this block (flow runs 7
   to 9: DRT-1231 or no convergence), so any cell added after routing costs a detailed
   route of every signal net (two hours on the machine of run 16, 50 to 55 minutes on that of
-  runs 17 to 19). Runs 14 to 19 needed none, but the repair stage can still buffer a net
-  that its driver's SLVT twin does not mend, and hold buffers after routing have the same
-  cost.
+  runs 17 to 19, 81 minutes in run 21 beside other jobs). Runs 14 to 19 needed none; run
+  21 needed one for three hold buffers, and the repair stage can also buffer a net that its
+  driver's SLVT twin does not mend.
 - The SRAM timing views are typical only and carry twice the standard cells' derate, so
   every path through a macro is an estimate, as sign-off notes.
 - The placement stage does not always repeat, even on one machine at the same thread
@@ -253,8 +270,9 @@ those points.
   within tolerance. A checkout may therefore not repeat the recorded figures exactly.
 - From an empty `build/` the whole `make signoff` takes 4.4 hours on the machine of run
   16 (global route 48 minutes, detailed route two hours, then about an hour for both
-  sign-off runs, the ECO round and the checks) and 2.2 to 2.4 hours on that of runs 17 and
-  19, so a change before global route costs half a working day or more.
+  sign-off runs, the ECO round and the checks), 2.2 to 2.4 hours on that of runs 17 and
+  19, and 4.0 hours in run 21 with a second detailed route, so a change before global
+  route costs half a working day or more.
 - The clash of net and instance names comes from the clock tree stage's leaf balancing,
   and is mended two stages later by renaming the nets (`flow/route_extract.tcl`); it
   belongs where the names arise.
@@ -331,7 +349,8 @@ From an empty `build/`, the stages to the routed extraction took 3.2 hours in fl
 minutes more. The base's sign-off and the ECO round with its sign-off run side by side
 after that, with the project's checks, the views of both revisions and their read-back,
 in about an hour: 4.4 hours in all. On the machine of flow runs 17 and 19 the same build
-took 2.2 and 2.4 hours (detailed routing 50 and 54 minutes). Each stage saves its
+took 2.2 and 2.4 hours (detailed routing 50 and 54 minutes), and run 21 took 4.0 hours,
+with two detailed routes (66 and 81 minutes, partly beside other jobs). Each stage saves its
 database, and `make` goes on from the first stage whose inputs' content changed.
 
 ## Documents
