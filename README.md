@@ -91,15 +91,16 @@ Closed:
   routing placed no cell in either, and sign-off read hold at FF as +2.46 and +2.37 ps
   (`runs/flow_run18.rst`, `runs/flow_run19.rst`, `runs/hold_margin_probe.rst`). Run 18's own
   spread, measured afterwards, has a worst loss of 10.95 ps, inside the margin; run 19's
-  reaches 13.20 ps, so the margin itself stays open (below)
+  reaches 13.20 ps, and run 21 needed three hold buffers after routing, so the margin
+  itself stays open (below)
 - gated macro clocks: each SRAM wrapper's gate is an `ICGx8DC` placed beside its macro's
   clock pin, every clock net is held to 100 ps, and a `BUFx16f` beside the `clk` pin
-  drives the trunk; in run 19 the worst clock net reads 71.6 ps at SS and the worst SRAM
-  clock pin 37.5 ps (`u_port2.u_index_ram.u_macro/wclk`)
+  drives the trunk; in run 21 the worst clock net reads 76.8 ps at SS and the worst SRAM
+  clock pin 37.1 ps (`u_port3.u_vertex_ram_hi.u_macro/wclk`)
 - the scan enable as a placed buffer tree from the west pin: 586 buffers, every one of
-  its 12,041 loads five buffers deep, 305.3 to 364.8 ps of insertion delay at SS and a
-  worst slew of 142.3 ps in shift mode (`make scan-enable`, run 19)
-- the 1.04 GHz revision: ECO round 1 of 89 threshold swaps on run 19's base, made on a
+  its 12,041 loads five buffers deep, 304.7 to 376.3 ps of insertion delay at SS and a
+  worst slew of 179.4 ps in shift mode (`make scan-enable`, run 21)
+- the 1.04 GHz revision: ECO round 1 of 50 threshold swaps on run 21's base, made on a
   copy of the base with every wire kept, and signed off at 0.962 ns; its timing summary
   covers both modes at SS, TT and FF and the five worst setup paths
 - hand-off views of both revisions, each read back by `make check-views`
