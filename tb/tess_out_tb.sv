@@ -2231,7 +2231,6 @@ module tess_out_tb;
   // under the next sequence number.
   task automatic reset_offer_trial(input string name, input int edges, input int offer_at, input bit flush);
     string what;
-    longint first_edge;
     if (offer_at < edges) begin
       what = $sformatf("%s, %0d-cycle core reset, patch offered from edge X+%0d", name, edges, offer_at);
     end else if (offer_at == edges) begin
@@ -2258,7 +2257,6 @@ module tess_out_tb;
 
     // one edge a step, from X on
     core_reset_assert();
-    first_edge = cycle;
     for (int step = 0; step <= edges || step < offer_at; step++) begin
       if (step == offer_at - 1) begin
         feed_enabled = 1'b1;
@@ -2282,15 +2280,15 @@ module tess_out_tb;
     for (int patch = 0; patch < feed_index; patch++) begin
       if (!patch_done[patch]) begin
         error($sformatf("%s: patch %0d, taken at X+%0d, left %0d of its %0d batches", what, patch,
-                        patch_accept_cycle[patch] - first_edge, patch_observed[patch], patch_batch_count[0][patch]));
+                        patch_accept_cycle[patch] - core_reset_first_edge, patch_observed[patch], patch_batch_count[0][patch]));
       end
     end
 
     // patch_ready rises within RESET_SETTLE cycles of the release
     if (patch_accept_cycle[0] > reset_released_cycle + RESET_SETTLE + 1) begin
-      error($sformatf("%s: patch 0 taken at X+%0d, R is X+%0d", what, patch_accept_cycle[0] - first_edge, edges));
+      error($sformatf("%s: patch 0 taken at X+%0d, R is X+%0d", what, patch_accept_cycle[0] - core_reset_first_edge, edges));
     end
-    note($sformatf("%s: patch 0 taken at X+%0d", what, patch_accept_cycle[0] - first_edge));
+    note($sformatf("%s: patch 0 taken at X+%0d", what, patch_accept_cycle[0] - core_reset_first_edge));
     segment_close(what);
   endtask
 
