@@ -90,7 +90,7 @@ $(STAMPS)/route_swap: $(STAMPS)/route_repair FORCE
 	  flow/routed_design.tcl flow/setup.tcl $(SDC_FILE)
 
 $(STAMPS)/via_mend: $(STAMPS)/route_swap FORCE
-	@$(STAMP) $@ $< flow/via_mend.py
+	@$(STAMP) $@ $< flow/via_mend.py $(GDS_CELLS)
 
 $(STAMPS)/finish: $(STAMPS)/via_mend FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/cut_resistance.tcl flow/routed_design.tcl flow/setup.tcl $(SDC_FILE)
@@ -147,9 +147,10 @@ $(BUILD)/6_5_route_swap.odb: $(STAMPS)/route_swap $(BUILD)/6_4_route_repair.odb 
 	$(call TIMED,route_swap) $(OPENROAD) flow/route_swap.tcl > $(LOGS)/6_5_route_swap.log 2>&1
 	$(OPENROAD) flow/route_swap_apply.tcl > $(LOGS)/6_5_route_swap_apply.log 2>&1
 
-# V1 cuts that the router placed too close to a cell's own V1 cuts, moved along their track
+# VIA12s that the router placed too close to a cell's own V1 cuts, or whose M1 pads break
+# the deck's M1 spacing, moved along their track
 $(BUILD)/6_6_via_mend.odb: $(STAMPS)/via_mend $(BUILD)/6_5_route_swap.odb
-	MEND_IN=$(BUILD)/6_5_route_swap.odb MEND_OUT=$@ MEND_REPORT=$(REPORTS)/6_6_via_mend.txt \
+	MEND_IN=$(BUILD)/6_5_route_swap.odb MEND_OUT=$@ MEND_REPORT=$(REPORTS)/6_6_via_mend.txt MEND_CELL_GDS="$(GDS_CELLS)" \
 	  $(call TIMED,via_mend) $(OPENROAD_PYTHON) flow/via_mend.py > $(LOGS)/6_6_via_mend.log 2>&1 \
 	  || (tail -5 $(LOGS)/6_6_via_mend.log; exit 1)
 
@@ -157,6 +158,7 @@ $(BUILD)/6_6_via_mend.odb: $(STAMPS)/via_mend $(BUILD)/6_5_route_swap.odb
 # no room to move, it has to name a cut that it could not place.
 via-mend-bad: $(BUILD)/6_5_route_swap.odb
 	MEND_IN=$< MEND_OUT=$(BUILD)/via_mend_bad.odb MEND_REPORT=$(REPORTS)/via_mend_bad.txt MEND_SEARCH_NM=0 \
+	  MEND_CELL_GDS="$(GDS_CELLS)" \
 	  $(OPENROAD_PYTHON) flow/via_mend.py > $(LOGS)/via_mend_bad.log 2>&1; \
 	  test $$? -eq 1 && grep -q 'VIA MEND FAIL: .*no place within 0 nm' $(LOGS)/via_mend_bad.log \
 	  && test ! -e $(BUILD)/via_mend_bad.odb && grep 'VIA MEND FAIL' $(LOGS)/via_mend_bad.log

@@ -17,7 +17,7 @@ eco: $(ECO)/$(ECO_LAST)/final.gds
 
 $(STAMPS)/eco: FORCE
 	@$(STAMP) $@ eco/round.tcl eco/round_apply.tcl eco/round_summary.tcl eco/round_timing.tcl eco/round_procs.tcl \
-	  flow/cut_resistance.tcl flow/via_mend.py \
+	  flow/cut_resistance.tcl flow/via_mend.py $(GDS_CELLS) \
 	  eco/tess_out_func_eco.sdc flow/reroute.tcl flow/setup.tcl $(SDC_FILE) --setting ROUTE_THREADS=$(ROUTE_THREADS)
 
 # The round summary times each mode at the typical corner too.
@@ -44,6 +44,7 @@ $(ECO)/round$(1)/final.odb: $(call ECO_START,$(1)) $(STAMPS)/eco $(KIT_TT_LIBS)
 	  $(ECO_ENV) $(ECO_OPENROAD) eco/round_apply.tcl > $$(@D)/apply.log 2>&1 \
 	    || (tail -20 $$(@D)/apply.log; exit 1); fi
 	MEND_IN=$$(@D)/final.odb MEND_OUT=$$(@D)/final.odb MEND_DEF=$$(@D)/final.def MEND_REPORT=$$(@D)/via_mend.txt \
+	  MEND_CELL_GDS="$(GDS_CELLS)" \
 	  $(ECO_OPENROAD_PYTHON) flow/via_mend.py > $$(@D)/via_mend.log 2>&1 || (tail -5 $$(@D)/via_mend.log; exit 1)
 	$(ECO_ENV) $$(call ECO_TIMED,round$(1)_summary) $(ECO_OPENROAD) eco/round_summary.tcl \
 	  > $$(@D)/summary.log 2>&1 || (tail -30 $$(@D)/summary.log; exit 1)

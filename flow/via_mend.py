@@ -1,4 +1,5 @@
-# Mend of routed V1 cuts that stand too close to a cell's own V1 cuts.
+# Mend of routed VIA12s: V1 cuts that stand too close to a cell's own V1 cuts, and M1
+# landing pads that break the deck's M1 spacing.
 #
 # The technology LEF gives V1 one spacing, 18 nm, and the detailed router keeps to it. The
 # kit's DRC deck also holds the corners of two V1 cuts 23 nm apart where both have an M2
@@ -7,17 +8,31 @@
 # M1 beside such a cut, 4 nm off in x and 18 nm off in y: 18.4 nm corner to corner (flow
 # run 14: the CLK pins of two ICGx8DC clock gates).
 #
+# The router also keeps M1 only to the LEF's spacing, while the deck holds short M1 edges
+# further apart: 31 nm where both edges are 24 nm or shorter (M1.S.4-5), 27 nm where both
+# are 24 to 36 nm (M1.S.3), within one polygon too. A VIA12's M1 pad (18 x 22 nm) that
+# lands half off a pin's 18 nm bar leaves an 11 nm stub, whose corner stood 30.2 nm from
+# a corner of the same pin (flow run 21: an AO31x2, seen by the whole-die DRC only).
+#
 # Every VIA12 of a routed net is held to every V1 cut around it, of cells, of other nets
 # and of the supply grid: projections that overlap need 18 nm (V1.S.1), corners 23 nm
-# (V1.S.2). A cut that breaks either is moved along its M2 track to the nearest place
-# where the cut keeps to both against everything around it, with the corner to the cut
-# that it broke at 30 nm or aligned, its M2 enclosure inside the net's own M2, its M1
-# enclosure on the same pin's M1 with as much overlap as before and 18 nm clear of any
-# other M1. The net's wire is written again with only that cut moved. The stage fails on a
-# cut that it cannot move, on a wire that it cannot write again unchanged, and on any
-# cut still too close after the moves.
+# (V1.S.2). Then the die's M1 is drawn as the GDS will have it (the kit's cell layouts,
+# the supply grid's M1 and the routed pads) and the deck's M1.S.1, M1.S.3 and M1.S.4-5
+# are run, with KLayout, on every M1 polygon within 31 nm of a pad that sticks out of the
+# cells' M1; a marker that touches a pad marks its VIA12. M1.S.2 and M1.S.6 are not kept
+# here: the kit's cells break them by the thousand, and sign-off does not judge them.
 #
-# Usage: openroad -python -exit flow/via_mend.py, with MEND_IN, MEND_OUT, MEND_REPORT, and
+# A cut that breaks a rule is moved along its M2 track to the nearest place where the cut
+# keeps to both V1 rules against everything around it, with the corner to the cut that
+# it broke at 30 nm or aligned, its M2 enclosure inside the net's own M2, its M1
+# enclosure on the same pin's M1 with as much overlap as before and 18 nm clear of any
+# other M1, and where its pad touches no marker of the three M1 rules. The net's wire is
+# written again with only that cut moved. The stage fails on a cut that it cannot move,
+# on a wire that it cannot write again unchanged, on a marker of the three M1 rules that
+# touches no pad, and on any cut or marker still there after the moves.
+#
+# Usage: openroad -python -exit flow/via_mend.py, with MEND_IN, MEND_OUT, MEND_REPORT,
+# MEND_CELL_GDS (the kit's cell layouts that the GDS is merged from, by spaces), and
 # optionally MEND_SEARCH_NM (the farthest move, 60 nm) and MEND_DEF (a DEF written when a
 # cut moved)
 import math
@@ -25,6 +40,7 @@ import os
 import sys
 from collections import defaultdict
 
+import klayout.db as kdb   # KLayout's module, which OpenROAD's Python reaches
 import odb
 from openroad import Design, Tech
 
@@ -32,6 +48,9 @@ PROJECTION_NM = 18     # V1.S.1
 CORNER_NM = 23         # V1.S.2
 CORNER_TARGET_NM = 30  # the moved cut's corner to the cut that it broke
 M1_SPACING_NM = 18
+M1_REACH_NM = 31       # the farthest of the three M1 rules
+M1_WINDOW_NM = 500     # the M1 drawn around a pad for a local check
+M1_GDS_LAYER = (19, 0)
 SEARCH_NM = int(os.environ.get('MEND_SEARCH_NM', 60))   # farthest move along the track
 BUCKET = 1000          # database units a grid bucket
 
@@ -334,33 +353,159 @@ def overlap(a, b):
     return max(0, min(a[2], b[2]) - max(a[0], b[0])) * max(0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
+def routed_vias(ops_by_net):
+    """Every VIA12 of the routed nets: (net, index of the via in its operations, x, y)."""
+    found = []
+    for name, ops in ops_by_net.items():
+        for index, op in enumerate(ops):
+            if op[0] == 'TECH_VIA' and op[2].getName() == 'VIA12':
+                point = ops[index - 1]
+                if point[0] not in ('POINT', 'POINT_EXT'):
+                    fail(f'a VIA12 of net {name} does not follow a point')
+                found.append((name, index, point[2], point[3]))
+    return found
+
+
 # Every VIA12 of a routed net, with its place in the wire's operations
 wires = {}
-routed_cuts = []
 for net in block.getNets():
     if net.isSpecial() or net.getWire() is None:
         continue
-    ops = decode(net.getWire())
-    wires[net.getName()] = ops
-    layer = None
-    for index, op in enumerate(ops):
-        if op[0] == 'TECH_VIA' and op[2].getName() == 'VIA12':
-            point = ops[index - 1]
-            if point[0] not in ('POINT', 'POINT_EXT'):
-                fail(f'a VIA12 of net {net.getName()} does not follow a point')
-            cut = shifted(VIA_CUT, point[2], point[3])
-            item = ('net ' + net.getName(), cut)
-            add(cut_grid, cut, item)
-            routed_cuts.append((net.getName(), index, point[2], point[3], item))
-            enclosure = shifted(VIA_M1, point[2], point[3])
-            add(m1_grid, enclosure, (None, net.getName(), enclosure))
+    wires[net.getName()] = decode(net.getWire())
+routed_cuts = []
+pads = {}                    # (net, op index) -> [net, op index, M1 pad box], as it moves
+pad_grid = defaultdict(list)
+for name, index, x, y in routed_vias(wires):
+    cut = shifted(VIA_CUT, x, y)
+    item = ('net ' + name, cut)
+    add(cut_grid, cut, item)
+    routed_cuts.append((name, index, x, y, item))
+    enclosure = shifted(VIA_M1, x, y)
+    add(m1_grid, enclosure, (None, name, enclosure))
+    pad = [name, index, enclosure]
+    pads[(name, index)] = pad
+    add(pad_grid, enclosure, pad)
 print(f'VIA12 cuts of routed nets: {len(routed_cuts)}')
+
+# The die's M1 as the GDS will have it: the kit's cell layouts placed as the instances
+# are, and the supply grid's M1. Macros have no layout in the GDS and none here.
+cell_gds = os.environ.get('MEND_CELL_GDS', '').split()
+if not cell_gds:
+    fail('MEND_CELL_GDS names no cell layout')
+layout = kdb.Layout()
+for path in cell_gds:
+    if not os.path.isfile(path):
+        fail(f'cell layout {path} is missing')
+    layout.read(path)
+scale = round(0.001 / layout.dbu)   # layout units a nanometre
+if abs(scale * layout.dbu - 0.001) > 1e-12:
+    fail(f'the cell layouts\' unit {layout.dbu} um is not a whole fraction of a nanometre')
+cell_m1 = layout.find_layer(*M1_GDS_LAYER)
+if cell_m1 is None:
+    fail(f'the cell layouts have no layer {M1_GDS_LAYER}')
+supply_m1 = layout.layer()
+die_m1 = layout.create_cell('VIA_MEND_M1')
+PLACEMENT = {'R0': (0, False, 0, 0), 'MX': (0, True, 0, 1), 'R180': (2, False, 1, 1), 'MY': (2, True, 1, 0)}
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        continue
+    cell = layout.cell(master.getName())
+    if cell is None:
+        fail(f'instance {inst.getName()}: the cell layouts have no {master.getName()}')
+    if inst.getOrient() not in PLACEMENT:
+        fail(f'instance {inst.getName()} has orientation {inst.getOrient()}')
+    rotation, mirror, right, top = PLACEMENT[inst.getOrient()]
+    placed = inst.getBBox()
+    x = placed.xMin() + right * master.getWidth()
+    y = placed.yMin() + top * master.getHeight()
+    die_m1.insert(kdb.CellInstArray(cell.cell_index(), kdb.Trans(rotation, mirror, x * scale, y * scale)))
+
+
+def layout_box(box):
+    return kdb.Box(box[0] * scale, box[1] * scale, box[2] * scale, box[3] * scale)
+
+
+for net in block.getNets():
+    if not net.isSpecial():
+        continue
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                x, y = sbox.getViaXY()
+                for box in via.getBoxes():
+                    if box.getTechLayer() is not None and box.getTechLayer().getName() == 'M1':
+                        die_m1.shapes(supply_m1).insert(layout_box(
+                            shifted((box.xMin(), box.yMin(), box.xMax(), box.yMax()), x, y)))
+            elif sbox.getTechLayer().getName() == 'M1':
+                die_m1.shapes(supply_m1).insert(layout_box((sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())))
+
+
+def m1_markers(merged):
+    """The deck's M1.S.1, M1.S.3 and M1.S.4-5 on merged M1 polygons, as in its lines:
+    m1.space(D).polygons.not_interacting(m1.edges.with_length(...))."""
+    edges = merged.edges()
+    long36 = edges.with_length(36 * scale, None, False)
+    return {
+        'M1.S.1': merged.space_check(18 * scale).polygons()
+                  .not_interacting(edges.with_length(0, 36 * scale, False)),
+        'M1.S.3': merged.space_check(27 * scale).polygons()
+                  .not_interacting(edges.with_length(0, 24 * scale, False)).not_interacting(long36),
+        'M1.S.4-5': merged.space_check(31 * scale).polygons()
+                    .not_interacting(edges.with_length(24 * scale, None, False)),
+    }
+
+
+def in_nm(box):
+    return (box.left // scale, box.bottom // scale, -(-box.right // scale), -(-box.top // scale))
+
+
+def m1_pad_markers(pad_box, own):
+    """The rules that a marker touching pad_box breaks, with the pad own drawn at pad_box.
+
+    Whole polygons within M1_WINDOW_NM of the pad are drawn; any edge whose length the
+    window could cut is longer than 36 nm where it comes within reach of the pad."""
+    window = layout_box((pad_box[0] - M1_WINDOW_NM, pad_box[1] - M1_WINDOW_NM,
+                         pad_box[2] + M1_WINDOW_NM, pad_box[3] + M1_WINDOW_NM))
+    region = kdb.Region(die_m1.begin_shapes_rec_touching(cell_m1, window))
+    region.insert(kdb.Region(die_m1.begin_shapes_rec_touching(supply_m1, window)))
+    for pad in near(pad_grid, pad_box, M1_WINDOW_NM + SEARCH_NM):
+        if pad is not own:
+            region.insert(layout_box(pad[2]))
+    here = kdb.Region(layout_box(pad_box))
+    region.insert(here)
+    merged = region.merged()
+    nearby = merged.interacting(here.sized(M1_REACH_NM * scale))
+    return sorted(rule for rule, markers in m1_markers(nearby).items() if not markers.interacting(here).is_empty())
+
+
+def m1_die_markers():
+    """Markers of the three rules near pads that stick out of the cells' M1, each with the
+    pads that it touches."""
+    pad_region = kdb.Region()
+    for pad in pads.values():
+        pad_region.insert(layout_box(pad[2]))
+    cells = kdb.Region(die_m1.begin_shapes_rec(cell_m1))
+    supply = kdb.Region(die_m1.begin_shapes_rec(supply_m1))
+    sticking = pad_region.interacting(pad_region - cells)
+    merged = (cells + supply + pad_region).merged()
+    nearby = merged.interacting(sticking.sized(M1_REACH_NM * scale))
+    found = []
+    for rule, markers in m1_markers(nearby).items():
+        for marker in markers.each():
+            box = in_nm(marker.bbox())
+            shape = kdb.Region(marker)
+            touched = [pad for pad in near(pad_grid, box, SEARCH_NM)
+                       if not shape.interacting(kdb.Region(layout_box(pad[2]))).is_empty()]
+            found.append((rule, box, touched))
+    return sticking.count(), found
 
 
 def conflicts(cut, own):
     found = []
     for item in near(cut_grid, cut, CORNER_TARGET_NM):
-        if item is own:
+        if item is own or id(item) in cut_grid_drop:
             continue
         reason = cut_conflict(cut, item[1])
         if reason:
@@ -386,24 +531,19 @@ def m1_clear(net, box):
             return False
     return True
 
+def place_for(name, index, x, y, item, others):
+    """The shift along M2 that the VIA12 at (x, y) of net name is moved by, or None.
 
-lines = []
-broken = [(c, conflicts(c[4][1], c[4])) for c in routed_cuts]
-broken = [(c, f) for c, f in broken if f]
-print(f'VIA12 cuts too close to another V1 cut: {len(broken)}')
-moves = defaultdict(dict)   # net -> {op index: (x, y)}
-for (name, index, x, y, item), found in broken:
+    others: the cuts that it broke, which the moved cut must clear to CORNER_TARGET_NM or
+    align with."""
     net = block.findNet(name)
-    ops = wires[name]
-    others = [other for other, _ in found]
-    described = '; '.join(f'{other[0]} {reason}' for other, reason in found)
-    m2_boxes = m2_cover(ops)
+    m2_boxes = m2_cover(wires[name])
     pins = pin_m1(net, item[1])
     if not pins:
         fail(f'net {name}: the VIA12 at ({x}, {y}) lands on no M1 pin shape of the net')
     before = sum(overlap(shifted(VIA_M1, x, y), rect) for _, _, rect in pins)
-    choices = []
     for step in range(1, SEARCH_NM + 1):
+        choices = []
         for shift in (step, -step):
             nx = x + shift
             cut = shifted(VIA_CUT, nx, y)
@@ -426,16 +566,66 @@ for (name, index, x, y, item), found in broken:
                 continue
             if not m1_clear(net, shifted(VIA_M1, nx, y)):
                 continue
+            if m1_pad_markers(shifted(VIA_M1, nx, y), pads[(name, index)]):
+                continue
             choices.append(shift)
         if choices:
-            break
-    if not choices:
+            return choices[0]
+    return None
+
+
+lines = []
+moves = defaultdict(dict)   # net -> {op index of the via's point: (x, y)}
+place = {(c[0], c[1]): c for c in routed_cuts}
+
+
+def move(name, index, shift, reason):
+    _, _, x, y, item = place[(name, index)]
+    moves[name][index - 1] = (x + shift, y)
+    cut = shifted(VIA_CUT, x + shift, y)
+    # the cut and its pad at their new place, for the cuts that are placed after it
+    item_new = (item[0], cut)
+    add(cut_grid, cut, item_new)
+    cut_grid_drop.add(id(item))
+    place[(name, index)] = (name, index, x + shift, y, item_new)
+    pads[(name, index)][2] = shifted(VIA_M1, x + shift, y)
+    lines.append(f'{name} VIA12 ({x / 1000:.3f}, {y / 1000:.3f}) um moved {shift:+d} nm in x: {reason}')
+
+
+# V1: cuts too close to another V1 cut
+cut_grid_drop = set()
+broken = [(c, conflicts(c[4][1], c[4])) for c in routed_cuts]
+broken = [(c, f) for c, f in broken if f]
+print(f'VIA12 cuts too close to another V1 cut: {len(broken)}')
+for (name, index, x, y, item), found in broken:
+    others = [other for other, _ in found]
+    described = '; '.join(f'{other[0]} {reason}' for other, reason in found)
+    shift = place_for(name, index, x, y, item, others)
+    if shift is None:
         fail(f'net {name}: no place within {SEARCH_NM} nm along M2 for the VIA12 at ({x}, {y}) '
              f'({described})')
-    shift = choices[0]
-    moves[name][index - 1] = (x + shift, y)
-    item_new = ('net ' + name, shifted(VIA_CUT, x + shift, y))
-    lines.append(f'{name} VIA12 ({x / 1000:.3f}, {y / 1000:.3f}) um moved {shift:+d} nm in x: {described}')
+    move(name, index, shift, described)
+
+# M1: pads that touch a marker of the three rules
+sticking, found = m1_die_markers()
+print(f'VIA12 pads that stick out of the cells\' M1: {sticking}; markers of '
+      f'M1.S.1, M1.S.3 and M1.S.4-5 there: {len(found)}')
+for rule, box, touched in found:
+    if not touched:
+        fail(f'a {rule} marker at {box} nm touches no VIA12 pad')
+for rule, box, touched in found:
+    for pad in touched:
+        name, index = pad[0], pad[1]
+        _, _, x, y, item = place[(name, index)]
+        rules = m1_pad_markers(pad[2], pad)
+        if not rules:
+            continue   # cleared by an earlier move
+        shift = place_for(name, index, x, y, item, [])
+        if shift is None:
+            fail(f'net {name}: no place within {SEARCH_NM} nm along M2 for the VIA12 at ({x}, {y}) '
+                 f'(its M1 pad touches a {", ".join(rules)} marker at {box} nm)')
+        move(name, index, shift, f'its M1 pad touched a {", ".join(rules)} marker at {box} nm')
+moved = len(lines)
 
 # Write the wires again: first each net unchanged, which must give the same operations,
 # then with the moved points.
@@ -455,7 +645,7 @@ for name, changes in moves.items():
 # Every VIA12 again, on the written wires
 remaining = 0
 if moves:
-    cut_grid = defaultdict(list)
+    cut_grid, cut_grid_drop = defaultdict(list), set()
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
             continue
@@ -468,29 +658,37 @@ if moves:
                 for sbox in swire.getWires():
                     for rect in supply_cuts(sbox):
                         add(cut_grid, rect, ('supply ' + net.getName(), rect))
-    routed_cuts = []
+    written = {}
     for net in block.getNets():
-        if net.isSpecial() or net.getWire() is None:
-            continue
-        ops = decode(net.getWire())
-        for index, op in enumerate(ops):
-            if op[0] == 'TECH_VIA' and op[2].getName() == 'VIA12':
-                cut = shifted(VIA_CUT, ops[index - 1][2], ops[index - 1][3])
-                item = ('net ' + net.getName(), cut)
-                add(cut_grid, cut, item)
-                routed_cuts.append(item)
+        if not net.isSpecial() and net.getWire() is not None:
+            written[net.getName()] = decode(net.getWire())
+    routed_cuts = []
+    pads, pad_grid = {}, defaultdict(list)
+    for name, index, x, y in routed_vias(written):
+        cut = shifted(VIA_CUT, x, y)
+        item = ('net ' + name, cut)
+        add(cut_grid, cut, item)
+        routed_cuts.append(item)
+        pad = [name, index, shifted(VIA_M1, x, y)]
+        pads[(name, index)] = pad
+        add(pad_grid, pad[2], pad)
     for item in routed_cuts:
         for other, reason in conflicts(item[1], item):
             remaining += 1
             lines.append(f'still too close: {item[0]} at {item[1]} and {other[0]}: {reason}')
+    _, found = m1_die_markers()
+    for rule, box, touched in found:
+        remaining += 1
+        lines.append(f'still a {rule} marker at {box} nm, at the pads of '
+                     f'{", ".join(pad[0] for pad in touched) or "no net"}')
 
-summary = f'VIA12 cuts moved: {len(lines) - remaining}; still too close after the moves: {remaining}'
+summary = f'VIA12 cuts moved: {moved}; cuts too close or M1 markers still there after the moves: {remaining}'
 with open(report_path, 'w') as channel:
     channel.write('\n'.join(lines + [summary]) + '\n')
 print('\n'.join(lines))
 print(summary)
 if remaining:
-    fail(f'{remaining} VIA12 cuts are still too close to another V1 cut')
+    fail(f'{remaining} VIA12 cuts too close or M1 markers are still there after the moves')
 # A round of the refresh revision mends its database in place, and its DEF with it.
 if moves or os.path.abspath(target) != os.path.abspath(source):
     design.writeDb(target)
