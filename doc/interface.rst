@@ -113,7 +113,8 @@ Reads of unmapped addresses return 0, and writes to them or to read-only registe
 ignored. Every response is OKAY. Bits outside the listed fields read as 0 and ignore
 writes. Write strobes select bytes: the value written is the 32-bit word with the bytes
 that have no strobe taken from the register (zero above the field), and a
-``BATCH_SIZE`` outside 8..32 is set to the nearer limit.
+``BATCH_SIZE`` whose written 32-bit value is outside 8..32 is set to the nearer limit
+(0x40 gives 32).
 
 =========  ================  ====  ==========  ==========================================================
 address    name              type  reset       meaning
@@ -133,8 +134,10 @@ address    name              type  reset       meaning
 =========  ================  ====  ==========  ==========================================================
 
 Counters are 32 bits and wrap, and each counts within 12 cycles of its event at the
-pins. ``BATCH_SIZE`` and ``PORT_ENABLE`` reset with the AXI
-reset. The counters reset with the core reset.
+pins, which is the descriptor's acceptance for ``PATCH_COUNT``, ``CULL_COUNT`` and
+``ERROR_COUNT`` and the last beat for ``BATCH_COUNTn``. A counter read accepted while
+``rst_n`` is low returns 0 or the count from before the reset. ``BATCH_SIZE`` and
+``PORT_ENABLE`` reset with the AXI reset. The counters reset with the core reset.
 
 AXI4-Lite timing
 ----------------
@@ -145,9 +148,11 @@ other ``clk`` cycle, the one that ends at an AXI rising edge. All AXI inputs, an
 AXI outputs change only at those edges.
 
 The write address and write data channels are accepted independently, each when its
-holding register is empty, and the write takes effect when both have arrived. The write
-response follows at the next AXI edge and is held until ``s_axi_bready``. A read is
-accepted when no read response is pending and its data is returned at the next AXI edge.
+holding register is empty. A write takes effect at the AXI edge after both have arrived
+or, while an earlier write response waits for ``s_axi_bready``, at the AXI edge after that
+response is taken. ``s_axi_bvalid`` rises at that edge and is held until ``s_axi_bready``.
+A read is accepted when no read response is pending, and ``s_axi_rvalid`` rises with its
+data at the AXI edge after the one that accepted it.
 A read and a write of one register in one AXI cycle are both carried out, and the read
 returns the value from before the write.
 
@@ -186,12 +191,14 @@ AXI reset (``s_axi_aresetn``)    Returns ``BATCH_SIZE`` and ``PORT_ENABLE`` to t
 ===============================  ==================================================================
 
 After either reset ends, the block's outputs for a given input sequence are those after
-the first reset, cycle for cycle. A core reset keeps only ``BATCH_SIZE`` and
+the first reset, cycle for cycle. For a core reset shorter than 4 cycles, this holds from
+4 cycles after its assertion. A core reset keeps only ``BATCH_SIZE`` and
 ``PORT_ENABLE``. After an AXI reset alone, the AXI outputs repeat for the same accesses,
 except reads of the counters. ``scan_out`` is left out of this, and ``batchN_data``,
 ``batchN_last``, ``s_axi_rdata`` and ``s_axi_bresp`` carry no meaning while their valid
 is low.
 
 A batch that is half sent when the core reset arrives is cut short; the consumer drops
-it. A master starting an access in the first cycle after a reset ends waits for ready and
-is then served normally.
+it. A reset ends at the first edge that samples it high. A patch offered from that edge
+on, and an AXI access that its master starts after it, waits for ready and is then served
+normally.

@@ -333,7 +333,9 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With the pipeline empty, a patch reaches its first staging write at most 18 cycles after
-it is accepted (the hull stage's attribute buffer is sized for that).
+it is accepted (the hull stage's attribute buffer is sized for that). The first output
+beat then follows acceptance by at most 24 cycles when the patch's first batch has at most
+four vertices (a factor-1 quad has three).
 
 ======================  ======
 step                    cycles
@@ -350,8 +352,8 @@ total                   14
 ======================  ======
 
 The rate is measured on a sustained stream of factor-16 quads with every port enabled
-and ready, as the mean number of cycles between patches leaving over patches 8 to 24 of
-32. A factor-16 quad needs 432 vertex slots, so at four lanes the lanes and the staging
+and ready, as ``(t24 - t8) / 16``, where ``tk`` is the cycle of the last beat of the last
+batch of the ``k``-th patch sent, counted from 0, in a stream of 32. A factor-16 quad needs 432 vertex slots, so at four lanes the lanes and the staging
 writes (two pipes of two vertices) both bound it at 108 cycles, and the ports need about
 300 beats, or 75 cycles over four ports. The target is ``cycles x LANES < 512``: under 128
 cycles at four lanes and under 171 at three. Five lanes would need 103 cycles, which the

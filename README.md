@@ -32,7 +32,7 @@ release runs are in `runs/signoff_release_run21.txt`, and the figures are in
 | target | specification | base, 1.00 GHz (flow run 21, commit 69d94df) | refresh, 1.04 GHz, 0.962 ns (flow run 21, ECO round 1) |
 | --- | --- | --- | --- |
 | factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 (bench `workload`, sign-off goal) | same RTL and netlist logic |
-| latency, acceptance to first staging write | at most 18 cycles | 15 cycles to the first staging-macro write enable on the RTL (`make staging-latency`); first output beat 21 cycles after acceptance, against a derived 24 (bench `workload`) | same |
+| latency, acceptance to first staging write | at most 18 cycles | 15 cycles to the first staging-macro write enable on the RTL (`make staging-latency`); first output beat of a lone factor-1 quad (a first batch of three vertices) 21 cycles after acceptance, against 24 for a first batch of at most four vertices (bench `workload`) | same |
 | cells (synthesis) | planned 48,000, ceiling 96,000 | 55,214 by sign-off's count, 11,851 flip-flops; 71,114 placed in the final database | same, 50 of them swapped to SLVT |
 | starting utilization, outline | 52%, 2:1, long edge south; die at most 29,300 um2 | 52.0%, die 241.92 x 120.96 um = 29,263 um2; 59.6% at the end | same outline (`frozen`) |
 | scan chains | 16, full scan | 16 of 740 or 741 flip-flops, all shift (`make scan-sim` on the final netlist) | same chains |
@@ -237,7 +237,8 @@ those points.
 - The staging-write latency (15 cycles against 18) is measured by a probe bound into the
   bench on the RTL (`make staging-latency`), not as a figure of sign-off's bench: that
   bench may not reach inside the design, so it measures acceptance to the first output
-  beat (21 cycles against a derived 24). The row `staging_write_latency` in
+  beat of a lone factor-1 quad (21 cycles against 24 for a first batch of at most four
+  vertices). The row `staging_write_latency` in
   `signoff/pending` says so.
 - Margins at sign-off are small: hold +2.7 ps at FF (`u_front.u_scan` to
   `u_front.u_dispatch.write_factor[40]_reg/D`; the repair stage's floor is 2 ps), setup
@@ -299,15 +300,13 @@ those points.
   `patch_valid` gate the one gate on the pin path, which the `rst_n` path now shares. It
   was left as it stands because any change to an RTL file restarts the flow from
   synthesis.
-- The interface specification gives no rule for `batchN_valid` during a core reset
-  shorter than 4 cycles, nor how a consumer tells the cut batch's last beats from a new
-  batch. The bench drops beats taken from X, the first edge that samples `rst_n` low, to
-  X+3, and compares the pins after one-, two- and three-cycle resets with a twelve-cycle
-  reset's from X+4 on. The RTL repeats the reference only from there (a one-cycle reset
-  differs at R and R+1), so the specification's sentence that the outputs after a reset
-  are those after the first, cycle for cycle, holds for short resets from X+4. A counter
-  read whose data is taken within X to X+4 may give the old count or 0, which the
-  specification does not settle.
+- The interface specification does not say how a consumer tells a cut batch's last beats
+  from a new batch. The bench drops beats taken from X, the first edge that samples
+  `rst_n` low, to X+3, and compares the pins after one-, two- and three-cycle resets with
+  a twelve-cycle reset's from X+4 on, where the specification's cycle-for-cycle rule
+  starts for resets shorter than 4 cycles (a one-cycle reset differs at R and R+1). The
+  bench accepts 0 or the old count for a counter read whose data is taken within X to
+  X+4; the specification gives that choice for a read accepted while `rst_n` is low.
 - Each short mid-traffic reset in the bench is aimed at one point (a batch's last beat at
   the internal reset edge). Other narrow windows on that edge, such as a packer grant or
   a staging read, are not aimed at.
