@@ -81,6 +81,7 @@ run  LANES  cells   flops   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  
 21   3      55,214  11,851  detailed   +1.9      --        -5.7       0         0      --          Core reset change from an empty build (flow_run21.rst)
 21   3      55,214  11,851  repair     +15.7     0         +2.7       --        0      --          Core reset change from an empty build (flow_run21.rst)
 21   3      55,214  11,851  sign-off   +15.7     0         +2.7       --        0      16,819      Core reset change from an empty build (flow_run21.rst)
+22   3      55,214  11,851  sign-off   +15.7     0         +2.7       --        0      16,819      Via mend for M1 pads, on run 21's build (flow_run22.rst)
 ===  =====  ======  ======  =========  ========  ========  =========  ========  =====  ==========  ============================================
 
 Run 16 is one ``make signoff RECORD=1`` from an empty build of a commit whose stages'
@@ -138,3 +139,7 @@ The global-route estimate is compared with the routed extraction, endpoint by en
 ``hold_correlation_run13.rst`` and ``hold_correlation_run18.rst``; ``hold_margin_probe.rst``
 gives what the stage's hold margin costs, and ``clock_estimate_probe.rst`` a correction
 of the clock nets' estimate that was tried and not taken into the flow.
+
+Run 22 is ``make signoff RECORD=1`` on run 21's build after the via mend was extended to
+M1 landing pads: the mend and every stage after it ran again, the stages before it are
+run 21's, and its figures are run 21's (``flow_run22.rst``).
