@@ -274,9 +274,12 @@ the sign-off runs of run 14. The intro's columns apply, with the flow run that c
        of the detailed router in the notch of an M1 pin shape of the ``AO31x2`` cell
        ``_85815_``. Sign-off's draw of 65 windows did not cover it.
      - serious
-     - None yet. A mend would move the via along its track, as the via-mend stage does
-       for V1, or keep the router off that access point.
-     - open; flow run 21 (``runs/drc_full_run21.txt``)
+     - The via-mend stage (``flow/via_mend.py``, commit 1865c37) draws the die's M1 from
+       the kit's cell layouts, the supply grid and the routed pads, runs the deck's
+       ``M1.S.1``, ``M1.S.3`` and ``M1.S.4-5`` lines with KLayout near every pad that
+       sticks out of the cells' M1, and moves a VIA12 whose pad touches a marker along its
+       M2 track. On run 21's database it moved that via by -6 nm.
+     - closed: flow run 22 (``runs/flow_run22.rst``, ``runs/drc_full_run22.txt``)
 
 Reset findings
 --------------

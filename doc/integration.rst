@@ -4,12 +4,13 @@ Integration notes
 ``tess_out`` is delivered to chip integration as one flat hard block in ASAP7. It holds
 18 SRAM macros and its own power grid up to M9. Signals route on M1 to M7 inside the
 block, and M8 and M9 carry supply only. The die is 241.92 by 120.96 um with the long edge
-south (flow run 19). The pins, registers and beat formats are specified in the interface
+south (flow run 22). The pins, registers and beat formats are specified in the interface
 specification (Interface of tess_out), and this note covers what the chip needs beyond
 that.
 
-The figures in this note are those of release 1.3 (flow run 19, ``runs/flow_run19.rst``).
-Release 1.2 (flow run 16) had the same outline, pins, pin order, macros, clocks, budgets,
+The figures in this note are those of release 1.4 (flow run 22, ``runs/flow_run22.rst``,
+whose stages before the via mend are flow run 21's). Releases 1.3 (flow run 19) and 1.2
+(flow run 16) had the same outline, pins, pin order, macros, clocks, budgets,
 scan chains and grid, and its views were made by the same targets.
 
 Revisions
@@ -19,20 +20,20 @@ The block comes in two revisions. The base runs at 1.00 GHz and goes into the la
 part. The refresh revision runs at 1.04 GHz (962 ps) for the refresh part. It is made by
 timing ECO rounds on the routed base database, which keep the logic, outline, pins, pin
 order, macros and clock tree as they are, so the chip floorplan takes either revision
-unchanged. In flow run 19, ECO round 1 made 89 threshold swaps and added or moved no cell,
+unchanged. In flow run 22, ECO round 1 made 50 threshold swaps and added or moved no cell,
 and sign-off's ``frozen`` check found no change of ports, logic, clock tree, pins, pin order
 or outline against the base.
 
-Both revisions passed sign-off in flow run 19 with these figures:
+Both revisions passed sign-off in flow run 22 with these figures:
 
 ======================================  ==========================  ==========================
-figure (flow run 19)                    base, 1.00 GHz              refresh, 1.04 GHz
+figure (flow run 22)                    base, 1.00 GHz              refresh, 1.04 GHz
 ======================================  ==========================  ==========================
 sign-off                                SIGNOFF PASS, 28 checks     SIGNOFF PASS, 29 checks
-setup at SS with OCV                    +10.6 ps                    +10.0 ps
-hold at FF                              +2.4 ps                     +2.4 ps
-port registers from the mean arrival    31.7 ps at SS (limit 50)    31.7 ps at SS (limit 48.1)
-power at the workload (estimate)        65.9 mW                     67.4 mW
+setup at SS with OCV                    +15.7 ps                    +9.1 ps
+hold at FF                              +2.7 ps                     +2.7 ps
+port registers from the mean arrival    29.8 ps at SS (limit 50)    29.8 ps at SS (limit 48.1)
+power at the workload (estimate)        65.6 mW                     67.0 mW
 static IR drop (estimate)               1.82% VDD, 1.93% VSS        1.86% VDD, 1.97% VSS
 ======================================  ==========================  ==========================
 
@@ -70,7 +71,7 @@ Each Liberty model is written by ``write_timing_model`` in a session of its own,
 with both corners loaded the fast model took the slow clock-to-output. Both are written
 from the functional constraints with the ``set_driving_cell`` line taken out, since the
 tool would otherwise count the input driving cell into every arc. Clocks are propagated,
-so the arcs include the block's clock tree. Flow run 19 wrote the views of both
+so the arcs include the block's clock tree. Flow run 22 wrote the views of both
 revisions, and ``make check-views`` read them back.
 
 The SDC files are the constraints as committed. They read the period from ``PERIOD_PS``
@@ -151,7 +152,7 @@ edge to the next.
 Port budgets are the time outside the block, counted from a clock edge that arrives when
 the block's registers see it on average. The chip's clock should therefore reach the
 registers on the far side of each port at the block's mean arrival, which was 399.1 ps
-after ``clk`` at SS in flow run 19 (400.8 ps in run 16). The budgets come from the
+after ``clk`` at SS in flow run 22 (399.1 ps in run 19). The budgets come from the
 constraints of each mode, with the refresh revision's additions read after the functional
 ones at 962 ps.
 
@@ -193,8 +194,8 @@ Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. They hold all 11,851
-flip-flops of flow run 19, 740 in chains 0, 3, 6, 9 and 12 and 741 in the other eleven.
-We worked these lengths out from the stitching rule in ``flow/scan_stitch.tcl``, which cuts
+flip-flops of flow run 22, 740 in chains 0, 3, 6, 9 and 12 and 741 in the other eleven
+(``make scan-sim``). The stitching rule in ``flow/scan_stitch.tcl`` cuts
 the flip-flops into 16 bands of equal count from south to north. Each chain runs east
 along the lower half of its band and back west along the upper half, so both of its ends
 lie near the scan pins on the west edge. The ECO rounds keep the chains as they are.
@@ -204,14 +205,14 @@ are low. The kit's scan flip-flop has only an inverted output, so every stage in
 bit it passes on, and a chain's polarity follows its length and any inverter that repair
 puts on it. ``make scan-sim`` traces each chain in the netlist and prints its length and
 whether it inverts. Each ``scan_out`` pin is gated with ``test_mode``, so it reads 0 in
-functional mode. In flow run 19 the shift mode met setup by 5.24 ns, and ``make scan-sim``
+functional mode. In flow run 22 the shift mode met setup by 5.25 ns, and ``make scan-sim``
 shifted through all 16 chains of the final netlist.
 
 ``scan_en`` is buffered as a placed buffer tree from the west pin. The placement stage
 splits the scan flip-flops and clock gates into groups and places one buffer at the centre
-of each group, level by level, up to the port buffer. In flow run 19 the tree has 586
+of each group, level by level, up to the port buffer. In flow run 22 the tree has 586
 buffers, every one of the 12,041 loads sits five buffers deep, and the insertion delay
-is 305.3 to 364.8 ps at SS with a worst slew of 142.3 ps in shift mode (``make
+is 304.7 to 376.3 ps at SS with a worst slew of 179.4 ps in shift mode (``make
 scan-enable``).
 
 SRAM power assumptions
@@ -236,16 +237,16 @@ design specification carries it over (Tessellator output stage, section Power an
 ``signoff/tess_out.limits.toml`` sets ``power.macro_mw`` to 1.5 for each of the three
 macros, and sign-off adds it on top of each macro's Liberty power at the workload's
 activity, which is more pessimistic than either figure alone. Every macro clock is gated
-by its access enable. In flow run 19 sign-off put the base's power at 65.9 mW at the
+by its access enable. In flow run 22 sign-off put the base's power at 65.6 mW at the
 workload, of which 47.9 mW is in the macros.
 
 IR-drop share
 -------------
 
 Sign-off measures static IR drop with ideal supplies at the block's own pins, which are
-its M9 straps (11 shapes each for VDD and VSS in flow run 19). The block's drop is 1.82%
+its M9 straps (11 shapes each for VDD and VSS in flow run 22). The block's drop is 1.82%
 on VDD and 1.93% on VSS (13.5 mV) for the base and 1.97% on VSS for the refresh revision,
-against the specification's limit of 3% per rail (flow run 19). The chip's drop from the bumps to
+against the specification's limit of 3% per rail (flow run 22). The chip's drop from the bumps to
 those straps adds to the block's. If the chip holds the whole path from bump to cell to
 3%, its own grid may drop at most 1.03% at this block, which is 3% less the refresh
 revision's 1.97%.

@@ -10,26 +10,29 @@ for 1.00 GHz (launch part) and closed at 1.04 GHz by timing ECO (refresh part).
 ![routed layout, filler cells left out](runs/final_run21.png)
 
 The picture is the final base database of flow run 21 (filler cells left out, macros in
-tan, scan and signal pins in red). Earlier runs' pictures are `runs/final_run19.png`, `runs/final_run18.png`,
+tan, scan and signal pins in red); flow run 22 moved one via of it by 6 nm. Earlier runs' pictures are `runs/final_run19.png`, `runs/final_run18.png`,
 `runs/final_run16.png`, `runs/final_run14.png` (runs 14 and 15), `runs/final_run11.png`,
 `runs/final.png` (run 7) and `runs/final_run10_diag.png`.
 
 ## Targets and results
 
-Figures come from flow run 21 and its sign-off runs. Run 21 is one `make signoff
-RECORD=1` from an empty `build/` in a clean checkout of commit 69d94df (the core reset
-change and the flow of release 1.3 with commit d2fd189), which went through every stage to
-GDS, both sign-off runs, ECO round 1, the project's own checks and the views of both
-revisions. The record is [runs/flow_run21.rst](runs/flow_run21.rst), the sign-off
-excerpts are `runs/signoff_run21.txt` and `runs/signoff_eco_run21.txt`, the ECO round's
-timing summary is `runs/eco_round1_summary_run21.txt`, the project's clock and scan enable
-checks are `runs/clocks_run21.txt`, the whole-die DRC is `runs/drc_full_run21.txt`, the
-release runs are in `runs/signoff_release_run21.txt`, and the figures are in
-`runs/signoff.csv`. Release 1.3's figures, from flow run 19, are in
-[runs/flow_run19.rst](runs/flow_run19.rst). All flow runs are listed in
+Figures come from flow run 22 and its sign-off runs. Run 22 is one `make signoff
+RECORD=1` in a checkout of commit 1865c37 on flow run 21's build: the via mend, whose
+script changed, and every stage after it ran again, through both sign-off runs, ECO round
+1, the project's own checks and the views of both revisions. The stages before the mend
+are run 21's, one `make signoff RECORD=1` from an empty `build/` in a clean checkout of
+commit 69d94df, whose inputs to those stages are those of commit 1865c37. Every sign-off
+figure of run 22 equals run 21's. The records are [runs/flow_run22.rst](runs/flow_run22.rst)
+and [runs/flow_run21.rst](runs/flow_run21.rst), the sign-off excerpts are
+`runs/signoff_run22.txt` and `runs/signoff_eco_run22.txt`, the ECO round's timing summary
+is `runs/eco_round1_summary_run21.txt` (run 22 made the same 50 swaps), the project's clock
+and scan enable checks are `runs/clocks_run21.txt` (the same reports in run 22), the
+whole-die DRC is `runs/drc_full_run22.txt`, the release runs are in
+`runs/signoff_release_run22.txt`, and the figures are in `runs/signoff.csv`. Release 1.3's
+figures, from flow run 19, are in [runs/flow_run19.rst](runs/flow_run19.rst). All flow runs are listed in
 [runs/runs.rst](runs/runs.rst).
 
-| target | specification | base, 1.00 GHz (flow run 21, commit 69d94df) | refresh, 1.04 GHz, 0.962 ns (flow run 21, ECO round 1) |
+| target | specification | base, 1.00 GHz (flow run 22, commit 1865c37) | refresh, 1.04 GHz, 0.962 ns (flow run 22, ECO round 1) |
 | --- | --- | --- | --- |
 | factor-16 quad rate, cycles x LANES | under 512 | 149 x 3 = 447 (bench `workload`, sign-off goal) | same RTL and netlist logic |
 | latency, acceptance to first staging write | at most 18 cycles | 15 cycles to the first staging-macro write enable on the RTL (`make staging-latency`); first output beat of a lone factor-1 quad (a first batch of three vertices) 21 cycles after acceptance, against 24 for a first batch of at most four vertices (bench `workload`) | same |
@@ -43,15 +46,15 @@ release runs are in `runs/signoff_release_run21.txt`, and the figures are in
 | clock slew at register pins, TT | at most 60 ps | 47.6 ps (run 19: 39.8) | 47.6 ps |
 | clock nets, every corner | at most 100 ps (constraints, derived in the specification) | 76.8 ps at worst at SS; SRAM clock pins up to 37.1 ps, the worst `u_port3.u_vertex_ram_hi.u_macro/wclk` (run 11: five at 233 to 235) (`make macro-clocks`) | clock tree frozen |
 | signal slew, capacitance | kit limits | worst slew 297.8 ps at SS (limit 320), no pin over | same |
-| global-route overflow, router markers | none | 0; 0 markers after each of the two detailed routes (three hold buffers after the first); the via mend moved no cut | no net routed again; the mend moved no cut |
-| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,786 markers in 17 stock rules, on 65 of 325 windows. Whole die (`make drc-full`, 91 tiles): 1 marker in a judged rule (`M1.S.4-5` at (88.19, 88.42) um, open), 121,920 in the 17 rules sign-off does not judge (`runs/drc_full_run21.txt`). LVS clean | sign-off's draw passes; whole die: the same marker, no wire changed (`runs/drc_full_run21.txt`) |
+| global-route overflow, router markers | none | 0; 0 markers after each of the two detailed routes of run 21 (three hold buffers after the first); the via mend moved one VIA12 by -6 nm for the deck's M1 spacing (run 22) | no net routed again; the mend moved no cut |
+| DRC, LVS | no violation beyond a stock block's | sign-off's draw: 0 beyond 28,786 markers in 17 stock rules, on 65 of 325 windows. Whole die (`make drc-full`, 91 tiles): 0 in judged rules, 121,920 in the 17 rules sign-off does not judge (`runs/drc_full_run22.txt`). LVS clean | sign-off's draw passes; whole die: 0 in judged rules (`runs/drc_full_run22.txt`) |
 | static IR drop per rail | at most 3% | 1.82% (VDD), 1.93% (VSS, 13.5 mV) | 1.86% and 1.97% |
 | power at the workload, TT | | 65.6 mW | 67.0 mW |
 | ECO changes per round | 3% added or resized, 5% moved | | 50 threshold swaps (0.07% of 71,132), none added, none moved; `frozen` finds no change of ports, logic, clock tree, pins or outline |
 
 ## Status
 
-Both revisions of flow run 21 are signed off: `SIGNOFF PASS tess_out: 28 passed` and
+Both revisions of flow run 22 are signed off: `SIGNOFF PASS tess_out: 28 passed` and
 `SIGNOFF PASS tess_out-eco: 29 passed`. The checks that did not apply were `frozen` (base
 only), `antenna` (no antenna rules in the kit), `rebuilt` and `levels` (no hardened
 sub-block), `faults` (none listed) and `record` (figures written, not compared). The
@@ -59,12 +62,11 @@ project's own checks on the final netlist passed in the same run: the scan shift
 all 16 chains, the four-state reset check, the SLVT share, the floorplan targets, clock
 arrivals over all registers, the clock transition on every clock net and the scan enable
 tree. `make check-views` read every view of both revisions back against its database.
-`signoff run --release` on both databases, in a checkout of commit a3ab8aa (the bench with
-the reset trials, and the figures that run 21 wrote), compared every figure with
-`runs/signoff.csv` and ended `SIGNOFF PASS tess_out: 29 passed` and `SIGNOFF PASS tess_out-eco: 30 passed`
-(`runs/signoff_release_run21.txt`). The whole-die DRC of the same databases found one
-marker in a judged rule (Open, below), so main is not a release; release 1.3 (flow run
-19) stays the last one.
+`signoff run --release` on both databases, in a clean checkout of commit 60fa18d (run
+22's commit with the interface and specification changes), compared every figure with
+`runs/signoff.csv` and ended `SIGNOFF PASS tess_out: 29 passed` and `SIGNOFF PASS
+tess_out-eco: 30 passed` (`runs/signoff_release_run22.txt`). The whole-die DRC of both
+databases has no marker in a judged rule (`runs/drc_full_run22.txt`). Main is release 1.4.
 `signoff/pending` holds three rows of the project's own, under which sign-off's default
 run fails nothing: two tool rows (the clock transition limit and the DRC window
 coverage) and the staging-write latency (all below).
@@ -109,7 +111,17 @@ Closed:
   (`flow/via_mend.py`) holds every routed VIA12 to every V1 cut around it and moved those
   two cuts, by +20 and -22 nm; the draws that had failed (seeds 4, 7 and 8) pass on run
   15's base. In run 16 it moved one cut, the second of those, in runs 17 to 19 both
-  again, and in run 21 none. `make via-mend-bad` shows the stage failing where it may not move a cut.
+  again, and in runs 21 and 22 none. `make via-mend-bad` shows the stage failing where it
+  may not move a cut.
+- the `M1.S.4-5` marker that the whole-die DRC found on both revisions of run 21, at
+  (88.19, 88.42) um, where the detailed router's `VIA12` landing pad stuck 11 nm out of
+  an 18 nm bar of an `AO31x2` pin and its corner stood 30.2 nm from a corner of the same
+  pin: the via-mend stage also draws the die's M1 as the GDS will have it (the kit's cell
+  layouts, the supply grid and the routed pads) and runs the deck's `M1.S.1`, `M1.S.3`
+  and `M1.S.4-5` lines with KLayout near every pad that sticks out of the cells' M1; it
+  moved that via by -6 nm in run 22, and both revisions of run 22 have no marker in a
+  judged rule over the whole die (`runs/drc_full_run22.txt`). On run 21's database with
+  no room to move, the stage fails naming that marker
 - one `make signoff RECORD=1` from an empty `build/` made both signed-off revisions of
   main's commit 69d94df (flow run 21, 4.0 hours with the second detailed route) and of
   release 1.3 (flow run 19, 2.4 hours), with one detailed route and no cell added after
@@ -121,7 +133,8 @@ Closed:
   judges each marker in the tile whose core holds it, against the rules that sign-off's
   draws on the same database judge. Both revisions of run 15 have no marker in a judged
   rule (`runs/drc_full_run15.txt`), nor have both revisions of runs 18 and 19
-  (`runs/drc_full_run18.txt`, `runs/drc_full_run19.txt`); run 16's base passed too, and
+  (`runs/drc_full_run18.txt`, `runs/drc_full_run19.txt`) and run 22
+  (`runs/drc_full_run22.txt`); run 16's base passed too, and
   its refresh revision's tiles were stopped before they finished. On a clip of run 14's layout the same judge finds the
   `V1.S.2` marker. `drc-full-bad` must reject bad reports.
 - the core reset's patch input: `patch_ready` is low from the cycle after the first edge
@@ -139,16 +152,10 @@ Closed:
 - the block is one flat level, so no flat-timing script across a hierarchy is needed
 
 Open:
-- one marker in a judged DRC rule on both revisions of run 21: the whole-die run of the flow's
-  deck found `M1.S.4-5` (31 nm between M1 edges of 24 nm or less) at (88.19, 88.42) um,
-  where the detailed router's `VIA12` landing pad sits in the notch of an M1 pin shape of
-  the `AO31x2` cell `_85815_` (`runs/drc_full_run21.txt`). Sign-off's draw of 65 windows
-  did not cover it and passed. No earlier run had a marker in this rule, and no mend
-  (such as the via-mend stage's for V1) exists for it yet, so main is not a release.
 - sign-off's `electrical` check does not apply the constraints' clock transition limit
   (`set_max_transition -clock_path`): with that limit lowered to 20 ps in a scratch copy
   of both SDCs it still passed run 14's base at every corner, and runs 15's, 16's, 17's,
-  19's and 21's when tried again. The row `clock_path_limit` in `signoff/pending` says so, and
+  19's, 21's and 22's when tried again. The row `clock_path_limit` in `signoff/pending` says so, and
   `make macro-clocks`, which fails above the limit (seen to fail at 20 ps), stands in for
   it.
 - the global-route hold margin does not cover every run's spread, and its estimate is
@@ -189,27 +196,26 @@ closes `patch_ready` from the `rst_n` pin at the first edge of a core reset; its
 the bench's `resets` run, which fails on the RTL before it (finding RF-1 in the design
 review). A later RTL change needs a reason from a report, a review or a failing test.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the base at 1.00 GHz and the refresh at 1.04 GHz of flow run 19, made whole
-by one `make signoff RECORD=1` from an empty `build/`, with both revisions' views (GDS,
-abstract LEF, Liberty at the slow and fast corners under the revision's own constraints,
-netlist with scan, SPEF and the SDC of both modes), the integration notes in
-[doc/integration.rst](doc/integration.rst), and the ECO round's timing summary. Against
-release 1.2 it changes one stage of the flow, the global-route hold margin, which is
-sized from the measured spread: 12 ps for every class, without the SRAM clock pins' extra
-6 ps (commit 7ee4b75). The design, constraints, outline, pins and clock tree settings are
-those of release 1.2. [CHANGES.rst](CHANGES.rst) names the commit of its figures. What is
-closed and open is listed above, and the known weaknesses below. Release 1.3 is tagged
-`v1.3`, and release 1.2 stays tagged `v1.2`, with its figures in `runs/flow_run16.rst`.
-
-Since release 1.3, main has changed the RTL once: the core reset closes `patch_ready`
-from the pin (commit 3a38dfe). Its flow reads the extraction before the constraints in
-the stages after routing (commit d2fd189, tried in flow run 20 on run 19's detailed
-route), and `read_layout` stands once, in `flow/setup.tcl` (commit 69d94df). Flow run 21
-built commit 69d94df from an empty `build/`, and both revisions ended `SIGNOFF PASS`. Main
-is still not a release, because the whole-die DRC of run 21's base found one marker in a
-judged rule (Open, above).
+Release 1.4 is the base at 1.00 GHz and the refresh at 1.04 GHz of flow runs 21 and 22,
+with both revisions' views (GDS, abstract LEF, Liberty at the slow and fast corners under
+the revision's own constraints, netlist with scan, SPEF and the SDC of both modes), the
+integration notes in [doc/integration.rst](doc/integration.rst), and the ECO round's
+timing summary. Run 21 built commit 69d94df from an empty `build/`; run 22 ran the via
+mend and every stage after it again on that build, in a checkout of commit 1865c37, whose
+inputs to the earlier stages are run 21's. Against release 1.3 it changes the RTL once:
+the core reset closes `patch_ready` from the `rst_n` pin (commit 3a38dfe). Its flow reads
+the extraction before the constraints in the stages after routing (commit d2fd189, tried
+in flow run 20 on run 19's detailed route), `read_layout` stands once, in
+`flow/setup.tcl` (commit 69d94df), and the via mend keeps the deck's M1 spacing at routed
+pads (commit 1865c37). The interface specification states the AXI write timing, the
+`BATCH_SIZE` clamp, the counters' events, short core resets, the first-beat bound and the
+rate figure as the block has them (commit 60fa18d). The constraints, outline, pins and
+clock tree settings are those of release 1.3. [CHANGES.rst](CHANGES.rst) names the commit
+of its figures. What is closed and open is listed above, and the known weaknesses below.
+Release 1.4 is tagged `v1.4`; release 1.3 stays tagged `v1.3`, with its figures in
+`runs/flow_run19.rst`, and release 1.2 `v1.2`, with its figures in `runs/flow_run16.rst`.
 
 Equivalence is proved in two steps. Sign-off's `equiv` proves each revision's netlist
 equal to the synthesised netlist of the RTL (with `scan_en` at 0). Its `rtl` check
@@ -224,6 +230,14 @@ those points.
   the deck's 23 nm at the corners, so every route relies on the via-mend stage, which
   moves a cut only along its M2 track and within 60 nm, and fails the flow where it
   cannot. Runs 15, 17, 18 and 19 needed two moves, run 16 one, run 21 none.
+- The router keeps M1 only to the LEF's spacing too. The via-mend stage keeps the deck's
+  `M1.S.1`, `M1.S.3` and `M1.S.4-5` at routed pads (one move in run 22), but not `M1.S.2`
+  and `M1.S.6`, which the kit's cells break by the thousand and sign-off does not judge:
+  on run 21's mended database, 611 `M1.S.2` markers touch a pad that sticks out of the
+  cells' M1. Its drawing of M1 was compared with the deck's own runs twice: on run 21's
+  database it found the one marker of those three rules that the whole-die DRC found, and
+  on one window the deck agreed that the moved pad clears it (`runs/flow_run22.rst`);
+  `make drc-full` stands behind it over the whole die.
 - The whole-die DRC is the project's own run of the flow's deck, in 91 flattened tiles
   with a 1 um halo; a marker counts in the tile whose core holds its centre. Sign-off's
   own DRC still checks 65 windows a draw.
