@@ -11,7 +11,7 @@ that.
 The figures in this note are those of release 1.4 (flow run 22, ``runs/flow_run22.rst``,
 whose stages before the via mend are flow run 21's). Releases 1.3 (flow run 19) and 1.2
 (flow run 16) had the same outline, pins, pin order, macros, clocks, budgets,
-scan chains and grid, and its views were made by the same targets.
+scan chains and grid, and their views were made by the same targets.
 
 Revisions
 ---------
@@ -151,7 +151,7 @@ edge to the next.
 
 Port budgets are the time outside the block, counted from a clock edge that arrives when
 the block's registers see it on average. The chip's clock should therefore reach the
-registers on the far side of each port at the block's mean arrival, which was 399.1 ps
+registers on the far side of each port at the block's mean arrival, which was 412.9 ps
 after ``clk`` at SS in flow run 22 (399.1 ps in run 19). The budgets come from the
 constraints of each mode, with the refresh revision's additions read after the functional
 ones at 962 ps.
