@@ -163,15 +163,19 @@ def shapes_of(master):
     return master_shapes[master.getName()]
 
 
-cut_grid = defaultdict(list)     # bucket -> [(owner, box)]
-m1_grid = defaultdict(list)      # bucket -> [(inst name, pin name or None, box)], and
-                                 # [(None, net name, box)] for the M1 of routed VIA12s
+m1_grid = defaultdict(list)      # bucket -> [(inst name, pin name or None, box)] of cells
 
 
 def add(grid, box, item):
     for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
         for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
             grid[(bx, by)].append(item)
+
+
+def remove(grid, box, item):
+    for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
+        for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
+            grid[(bx, by)] = [other for other in grid[(bx, by)] if other is not item]
 
 
 def near(grid, box, reach):
@@ -188,35 +192,45 @@ for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         continue
-    cuts, metal = shapes_of(master)
-    for box in cuts:
-        rect = transformed(inst, box)
-        add(cut_grid, rect, ('cell ' + inst.getName(), rect))
-    for pin, box in metal:
+    for pin, box in shapes_of(master)[1]:
         rect = transformed(inst, box)
         add(m1_grid, rect, (inst.getName(), pin, rect))
 
-def supply_cuts(sbox):
-    """The V1 cuts of a supply grid's via, in die coordinates."""
+
+def supply_shapes(sbox, layer):
+    """The shapes on layer of a supply grid's wire or via, in die coordinates."""
     if not sbox.isVia():
-        return []
+        if sbox.getTechLayer().getName() != layer:
+            return []
+        return [(sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())]
     via = sbox.getTechVia() or sbox.getBlockVia()
     if via is None:
         fail('a supply via has neither a technology nor a block via')
     x, y = sbox.getViaXY()
     return [shifted((b.xMin(), b.yMin(), b.xMax(), b.yMax()), x, y)
             for b in via.getBoxes()
-            if b.getTechLayer() is not None and b.getTechLayer().getName() == 'V1']
+            if b.getTechLayer() is not None and b.getTechLayer().getName() == layer]
 
 
-# Supply grid cuts
-for net in block.getNets():
-    if not net.isSpecial():
-        continue
-    for swire in net.getSWires():
-        for sbox in swire.getWires():
-            for rect in supply_cuts(sbox):
-                add(cut_grid, rect, ('supply ' + net.getName(), rect))
+def fixed_cuts():
+    """A grid of the V1 cuts of the cells and of the supply grid: bucket -> [(owner, box)]."""
+    grid = defaultdict(list)
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        for box in shapes_of(inst.getMaster())[0]:
+            rect = transformed(inst, box)
+            add(grid, rect, ('cell ' + inst.getName(), rect))
+    for net in block.getNets():
+        if net.isSpecial():
+            for swire in net.getSWires():
+                for sbox in swire.getWires():
+                    for rect in supply_shapes(sbox, 'V1'):
+                        add(grid, rect, ('supply ' + net.getName(), rect))
+    return grid
+
+
+cut_grid = fixed_cuts()
 
 OPS = {getattr(odb.dbWireDecoder, name): name for name in
        ('PATH', 'JUNCTION', 'SHORT', 'VWIRE', 'POINT', 'POINT_EXT', 'VIA', 'TECH_VIA', 'RECT',
@@ -366,25 +380,29 @@ def routed_vias(ops_by_net):
     return found
 
 
+def routed_wires():
+    return {net.getName(): decode(net.getWire()) for net in block.getNets()
+            if not net.isSpecial() and net.getWire() is not None}
+
+
+def draw_vias(ops_by_net):
+    """Every VIA12 of the wires, its cut added to cut_grid: [(net, op index, x, y, cut
+    item)], and its M1 pad, {(net, op index): [net, op index, box]} and their grid."""
+    routed, pads, pad_grid = [], {}, defaultdict(list)
+    for name, index, x, y in routed_vias(ops_by_net):
+        cut = shifted(VIA_CUT, x, y)
+        item = ('net ' + name, cut)
+        add(cut_grid, cut, item)
+        routed.append((name, index, x, y, item))
+        pad = [name, index, shifted(VIA_M1, x, y)]
+        pads[(name, index)] = pad
+        add(pad_grid, pad[2], pad)
+    return routed, pads, pad_grid
+
+
 # Every VIA12 of a routed net, with its place in the wire's operations
-wires = {}
-for net in block.getNets():
-    if net.isSpecial() or net.getWire() is None:
-        continue
-    wires[net.getName()] = decode(net.getWire())
-routed_cuts = []
-pads = {}                    # (net, op index) -> [net, op index, M1 pad box], as it moves
-pad_grid = defaultdict(list)
-for name, index, x, y in routed_vias(wires):
-    cut = shifted(VIA_CUT, x, y)
-    item = ('net ' + name, cut)
-    add(cut_grid, cut, item)
-    routed_cuts.append((name, index, x, y, item))
-    enclosure = shifted(VIA_M1, x, y)
-    add(m1_grid, enclosure, (None, name, enclosure))
-    pad = [name, index, enclosure]
-    pads[(name, index)] = pad
-    add(pad_grid, enclosure, pad)
+wires = routed_wires()
+routed_cuts, pads, pad_grid = draw_vias(wires)
 print(f'VIA12 cuts of routed nets: {len(routed_cuts)}')
 
 # The die's M1 as the GDS will have it: the kit's cell layouts placed as the instances
@@ -431,15 +449,8 @@ for net in block.getNets():
         continue
     for swire in net.getSWires():
         for sbox in swire.getWires():
-            if sbox.isVia():
-                via = sbox.getTechVia() or sbox.getBlockVia()
-                x, y = sbox.getViaXY()
-                for box in via.getBoxes():
-                    if box.getTechLayer() is not None and box.getTechLayer().getName() == 'M1':
-                        die_m1.shapes(supply_m1).insert(layout_box(
-                            shifted((box.xMin(), box.yMin(), box.xMax(), box.yMax()), x, y)))
-            elif sbox.getTechLayer().getName() == 'M1':
-                die_m1.shapes(supply_m1).insert(layout_box((sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())))
+            for rect in supply_shapes(sbox, 'M1'):
+                die_m1.shapes(supply_m1).insert(layout_box(rect))
 
 
 def m1_markers(merged):
@@ -470,7 +481,7 @@ def m1_pad_markers(pad_box, own):
                          pad_box[2] + M1_WINDOW_NM, pad_box[3] + M1_WINDOW_NM))
     region = kdb.Region(die_m1.begin_shapes_rec_touching(cell_m1, window))
     region.insert(kdb.Region(die_m1.begin_shapes_rec_touching(supply_m1, window)))
-    for pad in near(pad_grid, pad_box, M1_WINDOW_NM + SEARCH_NM):
+    for pad in near(pad_grid, pad_box, M1_WINDOW_NM):
         if pad is not own:
             region.insert(layout_box(pad[2]))
     here = kdb.Region(layout_box(pad_box))
@@ -496,7 +507,7 @@ def m1_die_markers():
         for marker in markers.each():
             box = in_nm(marker.bbox())
             shape = kdb.Region(marker)
-            touched = [pad for pad in near(pad_grid, box, SEARCH_NM)
+            touched = [pad for pad in near(pad_grid, box, 1)
                        if not shape.interacting(kdb.Region(layout_box(pad[2]))).is_empty()]
             found.append((rule, box, touched))
     return sticking.count(), found
@@ -505,7 +516,7 @@ def m1_die_markers():
 def conflicts(cut, own):
     found = []
     for item in near(cut_grid, cut, CORNER_TARGET_NM):
-        if item is own or id(item) in cut_grid_drop:
+        if item is own:
             continue
         reason = cut_conflict(cut, item[1])
         if reason:
@@ -521,9 +532,9 @@ def pin_m1(net, cut):
 
 def m1_clear(net, box):
     names = {(it.getInst().getName(), it.getMTerm().getName()) for it in net.getITerms()}
-    for inst, pin, rect in near(m1_grid, box, 100):
-        if (inst, pin) in names or (inst is None and pin == net.getName()):
-            continue
+    others = [rect for inst, pin, rect in near(m1_grid, box, 100) if (inst, pin) not in names]
+    others += [pad[2] for pad in near(pad_grid, box, 100) if pad[0] != net.getName()]
+    for rect in others:
         dx, dy = gaps(box, rect)
         if dx < 0 and dy < 0:
             return False
@@ -585,15 +596,17 @@ def move(name, index, shift, reason):
     cut = shifted(VIA_CUT, x + shift, y)
     # the cut and its pad at their new place, for the cuts that are placed after it
     item_new = (item[0], cut)
+    remove(cut_grid, item[1], item)
     add(cut_grid, cut, item_new)
-    cut_grid_drop.add(id(item))
     place[(name, index)] = (name, index, x + shift, y, item_new)
-    pads[(name, index)][2] = shifted(VIA_M1, x + shift, y)
+    pad = pads[(name, index)]
+    remove(pad_grid, pad[2], pad)
+    pad[2] = shifted(VIA_M1, x + shift, y)
+    add(pad_grid, pad[2], pad)
     lines.append(f'{name} VIA12 ({x / 1000:.3f}, {y / 1000:.3f}) um moved {shift:+d} nm in x: {reason}')
 
 
 # V1: cuts too close to another V1 cut
-cut_grid_drop = set()
 broken = [(c, conflicts(c[4][1], c[4])) for c in routed_cuts]
 broken = [(c, f) for c, f in broken if f]
 print(f'VIA12 cuts too close to another V1 cut: {len(broken)}')
@@ -645,34 +658,9 @@ for name, changes in moves.items():
 # Every VIA12 again, on the written wires
 remaining = 0
 if moves:
-    cut_grid, cut_grid_drop = defaultdict(list), set()
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock():
-            continue
-        for box in shapes_of(inst.getMaster())[0]:
-            rect = transformed(inst, box)
-            add(cut_grid, rect, ('cell ' + inst.getName(), rect))
-    for net in block.getNets():
-        if net.isSpecial():
-            for swire in net.getSWires():
-                for sbox in swire.getWires():
-                    for rect in supply_cuts(sbox):
-                        add(cut_grid, rect, ('supply ' + net.getName(), rect))
-    written = {}
-    for net in block.getNets():
-        if not net.isSpecial() and net.getWire() is not None:
-            written[net.getName()] = decode(net.getWire())
-    routed_cuts = []
-    pads, pad_grid = {}, defaultdict(list)
-    for name, index, x, y in routed_vias(written):
-        cut = shifted(VIA_CUT, x, y)
-        item = ('net ' + name, cut)
-        add(cut_grid, cut, item)
-        routed_cuts.append(item)
-        pad = [name, index, shifted(VIA_M1, x, y)]
-        pads[(name, index)] = pad
-        add(pad_grid, pad[2], pad)
-    for item in routed_cuts:
+    cut_grid = fixed_cuts()
+    routed_cuts, pads, pad_grid = draw_vias(routed_wires())
+    for *_, item in routed_cuts:
         for other, reason in conflicts(item[1], item):
             remaining += 1
             lines.append(f'still too close: {item[0]} at {item[1]} and {other[0]}: {reason}')
