@@ -83,3 +83,11 @@ the other, beside the refresh's DRC tiles.
 The clock transition tool row was tried again on run 22's base: with the clock path limit
 lowered to 20 ps in a scratch copy of both SDCs, ``signoff run --only electrical`` still
 passed, while ``make macro-clocks`` reads 76.8 ps on the worst clock net.
+
+Commit 4c33d9c restructures the mend (one function for a supply wire's shapes on a
+layer, one for drawing the routed vias, moved cuts and pads taken out of their old grid
+buckets) without changing its result. ``make build/tess_out/final.def``, ``make eco`` and
+``make via-mend-bad`` at that commit, on run 22's build, redid the mend and the stages
+after it up to both GDS files: the mend's report and the final DEF of the base and of ECO
+round 1 are byte for byte run 22's, the round made the same 50 swaps, and the bad case
+still fails on the ``M1.S.4-5`` marker. Sign-off was not run again.

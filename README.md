@@ -10,7 +10,8 @@ for 1.00 GHz (launch part) and closed at 1.04 GHz by timing ECO (refresh part).
 ![routed layout, filler cells left out](runs/final_run21.png)
 
 The picture is the final base database of flow run 21 (filler cells left out, macros in
-tan, scan and signal pins in red); flow run 22 moved one via of it by 6 nm. Earlier runs' pictures are `runs/final_run19.png`, `runs/final_run18.png`,
+tan, scan and signal pins in red). Flow run 22 moved one via of it by 6 nm, and its
+picture is the same file byte for byte. Earlier runs' pictures are `runs/final_run19.png`, `runs/final_run18.png`,
 `runs/final_run16.png`, `runs/final_run14.png` (runs 14 and 15), `runs/final_run11.png`,
 `runs/final.png` (run 7) and `runs/final_run10_diag.png`.
 
@@ -22,7 +23,9 @@ script changed, and every stage after it ran again, through both sign-off runs, 
 1, the project's own checks and the views of both revisions. The stages before the mend
 are run 21's, one `make signoff RECORD=1` from an empty `build/` in a clean checkout of
 commit 69d94df, whose inputs to those stages are those of commit 1865c37. Every sign-off
-figure of run 22 equals run 21's. The records are [runs/flow_run22.rst](runs/flow_run22.rst)
+figure of run 22 equals run 21's. Commit 4c33d9c restructures the via mend without
+changing its result: rebuilt from run 21's route, the mend's report and both revisions'
+final DEFs are byte for byte run 22's. The records are [runs/flow_run22.rst](runs/flow_run22.rst)
 and [runs/flow_run21.rst](runs/flow_run21.rst), the sign-off excerpts are
 `runs/signoff_run22.txt` and `runs/signoff_eco_run22.txt`, the ECO round's timing summary
 is `runs/eco_round1_summary_run21.txt` (run 22 made the same 50 swaps), the project's clock
